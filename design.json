@@ -1,0 +1,36 @@
+{
+  "top": "thc_top",
+  "files": [
+    "rtl/thc_pkg.sv",
+    "rtl/thc_clock_gate.sv",
+    "rtl/thc_sync2.sv",
+    "rtl/thc_reset_sync.sv",
+    "rtl/thc_sram_256x64.sv",
+    "rtl/thc_sram_256x32.sv",
+    "rtl/thc_tile.sv",
+    "rtl/thc_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 7.272, "target_ns": 7.272},
+    {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "thc_tb",
+    "files": ["model/thc_model_pkg.sv", "tb/thc_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/thc_model_pkg.sv",
+  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist", "thc_tile"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/top/config.mk", "sdc": ["constraints/thc_top_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
