@@ -1,9 +1,10 @@
 Saloum-THC interface
 ====================
 
-This page gives what is seen at the ports and registers of thc_top and thc_tile, and the
-outcome wherever two requests meet on one address or resource. The arithmetic and the
-time-step rules that decide every result are in the specification (doc/specification.rst).
+Saloum-THC is seen at the ports and registers of thc_top and at the ports of thc_tile, as
+given below, together with the outcome wherever two requests meet on one address or resource.
+The arithmetic and the time-step rules that decide every result are given in Saloum-THC
+specification.
 
 Top-level ports
 ---------------
@@ -79,7 +80,7 @@ Top-level ports
      - AHB-Lite subordinate inputs
    * - ahb_hrdata[31:0], ahb_hreadyout, ahb_hresp
      - out
-     - 
+     - 32, 1, 1
      - hclk
      - west
      - AHB-Lite subordinate outputs. ahb_hreadyout is always high and ahb_hresp always OKAY
@@ -142,7 +143,7 @@ latency of at most 12 cycles later, in the order of acceptance.
 Registers
 ---------
 
-Word addresses on ahb_haddr[7:0]. Fields not listed read as zero and ignore writes.
+Byte offsets on ahb_haddr[7:0], one word per register (ahb_haddr[1:0] are ignored). Fields not listed read as zero and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -262,12 +263,13 @@ Where requests meet
    * - Case
      - Outcome
    * - Two shots on one energy word, back to back or within the read-modify-write window
-     - Both deposits add, in acceptance order, exactly as the specification's deposit rule
+     - Both deposits add, in acceptance order, exactly as given under Deposit in Saloum-THC
+       specification
    * - A shot accepted in the first cycle of a step
      - It belongs to the new step: it is corrected with the buffer just made active, and its
        energy goes to the bank just made accumulating
    * - A shot accepted in the last cycle of a step
-     - It belongs to the old step. Its energy is read by the sweep that has just started, and
+     - It belongs to the old step. Its energy is read by the sweep that starts in the next cycle, and
        its pending flag stops a skip of that sweep
    * - A register write during a sweep
      - Changes only the fabric copy. Nothing reaches the compute domain before COMMIT
@@ -296,7 +298,7 @@ Resets
 ~~~~~~
 
 The effect of each reset alone and of both together, and their minimum lengths, are given in
-the specification under Resets.
+Saloum-THC specification, under Resets.
 
 Tile ports
 ----------

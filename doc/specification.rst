@@ -13,8 +13,8 @@ node, and corrects every shot by the displacement of the last completed sweep, i
 bilinearly at the shot's position. The compute clock (clk) runs at 137.5 MHz. Coefficients are
 written over a 32-bit AHB-Lite slave on the fabric clock (hclk), which is asynchronous to clk.
 
-This page is the block's specification. Port and register tables, and the outcome of every
-request that can meet another, are in the interface description (doc/interface.rst).
+The port and register tables, and the outcome wherever two requests meet, are given in
+Saloum-THC interface.
 
 Arithmetic
 ----------
@@ -91,8 +91,8 @@ other shot. sum_x needs 39 bits signed. The width, height and dose fields leave 
 Time steps
 ----------
 
-This section defines the results. The reference model (model/) implements exactly this, and
-the bench compares every corrected shot with it.
+This section defines the results. The reference model implements exactly these rules, and the
+testbench compares every corrected shot with it.
 
 Steps are numbered k = 0, 1, 2 and so on from the end of a compute reset. Step k starts in clk
 cycle T_k and lasts STEP_k cycles, so T_(k+1) = T_k + STEP_k. Each step uses one active
@@ -125,10 +125,16 @@ grid, the displacement and every corrected shot are exactly as if the sweep had 
   E_(k-1), the sweep is skipped. The banks swap as usual, and the state bank and displacement
   buffer that the sweep would have written are flagged zero. A state bank is flagged zero by a
   compute reset, by a sweep that wrote only zeros, and by a zero skip.
-- Steady skip. At T_k, if the last sweep that ran changed no node, read no energy, and no
-  configuration set has been activated since it ran (T_k included), and no energy was binned
-  for E_(k-1), the sweep is skipped and neither the state banks nor the displacement buffers
-  swap. The energy banks swap as usual.
+- Steady skip. At T_k, if the last two sweeps ran in consecutive steps, neither changed a node
+  or read energy, no configuration set has been activated since the earlier of them (T_k
+  included), and no energy was binned for E_(k-1), the sweep is skipped and neither the state
+  banks nor the displacement buffers swap. The energy banks swap as usual. Later steady skips
+  follow for as long as the energy and activation conditions hold.
+
+Two unchanged sweeps are needed, not one, because of the displacement. After one unchanged sweep
+m the active buffer still holds D_(m-1), which was computed from the grid before sweep m-1 and
+can differ from D_m. After two, D_(m-1) and D_m are computed from equal grids with equal gains,
+so holding the buffers gives exactly the displacement that sweep m+1 would have written.
 
 The steady skip is needed because rounding leaves small residues that never decay. With a_R =
 a_S = c = 32 and k_R = k_S = 8, a lone node at R = S = 15 rounds back to 15 in every sweep (the
@@ -190,8 +196,8 @@ register.
 
 A sweep presents the 256 nodes of the band on feed_in in 256 consecutive cycles, with
 feed_in_valid high and feed_in_first high with node (0, 0). The tile returns the result of each
-node on feed_out exactly TILE_LATENCY (thc_pkg) cycles after it was presented, again in 256
-consecutive cycles. feed_out carries the new R and S, the node's dx and dy, and
+node on feed_out exactly TILE_LATENCY cycles (a package constant) after it was presented,
+again in 256 consecutive cycles. feed_out carries the new R and S, the node's dx and dy, and
 feed_out_changed, which is high when R' or S' differs from the old value.
 
 A node is computed two cycles after its east neighbour (r, c+1) arrives, from a delay line of 19
@@ -277,6 +283,13 @@ marks it to be sent. The committed set crosses to clk as held data behind a requ
 2. The compute domain captures the transfer register when its synchronized request differs
    from its acknowledge, then toggles the acknowledge. The captured set is activated at the next
    step start, as one set.
+
+After a compute reset the compute domain asks for a set with a level signal (need), which is
+high from rst_n until the answer arrives and crosses to hclk through a two-flop synchronizer.
+The fabric side marks every set that it loads while it sees need as an answer, with a flag
+carried in the transfer register. The compute domain captures every transfer, so that the
+toggles stay paired, but a set without that flag that arrives before the answer is a leftover
+from before the reset and is dropped. The answer raises set_ready and starts step 0.
 
 The transfer register changes only while the crossing is idle, and it has no reset, so neither
 a write, a commit nor an hresetn can change it while the compute domain captures it. Commits

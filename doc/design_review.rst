@@ -1,0 +1,179 @@
+Saloum-THC design review
+========================
+
+The plan of Saloum-THC (the specification with its floorplan and clocking) was reviewed before
+any design work by reviewers who had no part in it. They worked concrete cases through it, from
+ordinary traffic to limits, errors and mode changes, recomputed its budgets, and reported only
+faults that they could show with a failing case. The plan was then fixed, and the table below
+keeps the result. Cases 11 to 16 were found later by reading the plan.
+
+Every case names the testbench run or flow run that covers it. The testbench runs are workload,
+idle, partial, step320, ahb, resets, edges, gaps, cold, decay and residue. The flow runs are the
+first top placement (utilization by strip and global-route overflow) and the floorplan check
+(pin sides, channels and macro orientation).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A skipped sweep loses a deposit still in flight. With the grid cold and STEP = 320, a
+       shot is accepted in cycle 318 of step k and its energy write lands in about cycle 4 of
+       step k+1. At the step start no valid bit is set yet, so sweep k+1 is skipped, and the
+       bank's valid flops are cleared at step k+2. The energy is never swept.
+     - serious
+     - A pending flop per energy bank is set at acceptance and cleared with the valid flops.
+       The zero skip tests it (specification, Skipped sweeps).
+     - Testbench run cold: the first shot after a cold stretch in each of the last eight
+       cycles of a step, checked against the model
+   * - 2
+     - A skip that does not swap keeps a stale state and the older displacement buffer. With
+       a_R = 1024 and k_R = 3000, sweep k turns R = 1 into an all-zero bank, and every later
+       step is skipped with the old bank still current. A new shot at that node reads its 1 and
+       gives 0 where the model gives 1. With k_R = 4095 the active buffer keeps dx = 39 from
+       sweep k for good.
+     - serious
+     - The zero skip swaps the banks as usual and flags the state bank and displacement buffer
+       that the sweep would have written as zero.
+     - Testbench run decay: the grid is cooled to zero with high decay, then energy is
+       deposited again and shots are sent over the old hot spot
+   * - 3
+     - Row 0 is computed before its north halo arrives, and the south halo is overwritten
+       before use. Row 7 of column c in tile 0 reaches the halo_up register of tile 1 in cycle
+       8c + 9, but tile 1 computes (0, c) in cycle 8c + 8. Row 0 of tile t+1 arrives in cycle
+       8c + 2, is used in 8c + 15 and is overwritten in 8c + 10.
+     - serious
+     - A node is computed two cycles after its east neighbour arrives, from a delay line of 19
+       nodes, and the south halo is held two deep. The fill grows by two cycles.
+     - Testbench run workload, with hot spots on band edges and every node of every band
+       compared with the model. Run step320 measures the longer sweep
+   * - 4
+     - At the last row or column all four interpolation neighbours fall in one displacement
+       macro. At x = 2^20 - 1, j0 = 31 and column 32 reads node 31, so (i0, 31) and (i0+1, 31)
+       are each read twice from macro (31 + t) mod 2. That needs four reads in two cycles, or
+       the parity of 32 sends a read to a node of another band.
+     - serious
+     - fx is taken as 0 when j0 = 31, and fy as 0 when i0 = 31. The sum is unchanged and the
+       access pattern is the usual one.
+     - Testbench run edges: full-rate shots at j0 = 31, at i0 = 31 and at the corners of the
+       window
+   * - 5
+     - The interpolation factors need 16 bits. At fx = 0 the factor 2^15 - fx is 2^15, which
+       wraps to 0 in 15 bits. Using 32767 - fx instead makes the weights sum to 2^30 - 2^16 + 1,
+       so a uniform dx = 2 gives 0.49997 LSB and rounds to 0 where the model gives 1.
+     - minor
+     - 16-bit factors (2^15 - fx) and fx, so the four weights sum to 2^30.
+     - Testbench run edges: fx = fy = 0, and a uniform dx = 2
+   * - 6
+     - The energy read-modify-write collides on the single port after an odd gap in the shot
+       stream. Shot A reads in cycle 2 and writes in cycle 5. The source skips a cycle, and
+       shot B, accepted in cycle 3, reads in cycle 5. The port is asked for a read and a write
+       in one cycle.
+     - serious
+     - Reads on even and writes on odd cycles of a free-running parity. A deposit waits at most
+       one cycle for its read slot, and a shot on a word whose write is in flight takes the
+       pending value by forwarding.
+     - Testbench run gaps: gaps of one, two and three cycles, and back-to-back shots on one
+       energy word
+   * - 7
+     - The coefficient crossing is torn by back-to-back writes and by a reset of one side. Two
+       writes without wait states change the held data 20 ns after the toggle, while the clk
+       side captures between 14.5 and 21.8 ns, so STEP going from 320 to 512 can be activated
+       as 0. rst_n alone clears the last toggle seen on the clk side, so after an even number
+       of transfers the programmed values are never loaded.
+     - serious
+     - Held data behind request and acknowledge toggles, from a transfer register that is
+       loaded only while the crossing is idle. After rst_n the compute domain asks for the set
+       again. The first fix held writes with ahb_hreadyout low, which case 14 replaced.
+     - Testbench runs ahb (back-to-back writes and commits) and resets (rst_n alone and
+       hresetn alone in each cycle of a crossing, active values checked)
+   * - 8
+     - Logic strip T is overfull and feeder strip F oversized. T holds about 2,950 flops and
+       8,000 other cells, about 305,000 um2 after repair, in 110 x 3,810 um between the two
+       macro rows, which is over 100% once the macro halos are taken off. F holds about 940
+       flops in 267,000 um2.
+     - serious
+     - T is about 145 um and F about 45 um high, from their cell area at about 55%. The die
+       becomes about 3,900 x 1,115 um.
+     - First top placement
+   * - 9
+     - The shot_out pins do not fit the mouth of a 30 um channel. Only Metal2 and Metal4 are
+       free there, with 71 tracks each. 37 pins on one layer with a free track beside each need
+       73 tracks, and the 73 output flops would have to sit in the channel too.
+     - minor
+     - The outputs run down a column of about 220 um at the east end, to a register and the
+       pins on the south edge east of tile 3.
+     - Floorplan check and first top placement
+   * - 10
+     - The tile-count rule breaks the outline and the memory maps at 5 or 6 tiles. 32 rows do
+       not split into bands of 8 for 5 tiles, the displacement map assumes 4 tiles, and 6 tiles
+       in a row give 5.1:1 at a height of 1,100 um.
+     - minor
+     - Partly taken. The range of 4 to 6 tiles after trial synthesis stays, because it is part
+       of the specification's targets. The plan now says what else changes at 5 or 6 tiles,
+       and a remaining miss corrects the planned size rather than the design.
+     - Cell counts of the first synthesis and the decision taken on them, in the run records
+   * - 11
+     - Rounding leaves residual heat that never decays. With a_R = a_S = c = 32 and
+       k_R = k_S = 8, a lone node at R = S = 15 gives a sum of 59,400, which is 14.502 after
+       the shift and rounds back to 15, while its neighbours round to 0. The zero skip never
+       engages, and every step sweeps at full power while the beam is blanked.
+     - serious
+     - The steady skip (specification, Skipped sweeps).
+     - Testbench run residue, and the idle power figure measured after shots
+   * - 12
+     - Shots accepted after rst_n alone would be deposited with the reset value of SHIFT
+       before the set sent again is active. At w = h = 200 and dose = 100 the product is
+       4,000,000, which is 61 LSBs at shift 16 but saturates at 65,535 with shift 0.
+     - serious
+     - shot_in_ready stays low, and step 0 waits until the set that answers the request of
+       the compute domain has arrived.
+     - Testbench run resets
+   * - 13
+     - An asynchronous hresetn could change the held configuration while clk captures it, so
+       STEP = 1024 could be activated as 64 or 0.
+     - serious
+     - The transfer register has no reset and changes only while the crossing is idle.
+     - Testbench run resets (hresetn in each cycle of a crossing) and the clock-domain
+       crossing check
+   * - 14
+     - Two register writes while rst_n is low would stall the fabric for good if the host
+       releases rst_n through a register on the same fabric. The second write waits for an
+       acknowledge that the compute domain cannot give in reset.
+     - serious
+     - Writes complete at once. COMMIT marks the set to be sent whenever the crossing is free.
+     - Testbench run resets
+   * - 15
+     - An AHB write in the first cycle after hresetn would be lost, with an OKAY response,
+       behind a two-flop synchronizer on hresetn.
+     - serious
+     - hresetn is released synchronously to hclk, as AHB requires, and is used directly. Its
+       recovery and removal are timed.
+     - Testbench run resets, with ahb_hready driven apart from ahb_hreadyout, and the timing
+       check
+   * - 16
+     - A step start between register writes would activate a mixed coefficient set. The old
+       a_R = 900 with the new c = 3000 (and k_R = 50) gives 4 a_R + c + k_R = 6,650, above
+       4,096, so the centre weight is negative and heat grows.
+     - serious
+     - COMMIT sends the whole set as one transfer.
+     - Testbench run ahb
+
+Budgets that held
+-----------------
+
+The review recomputed these and found them sound:
+
+- The displacement write map needs one word per macro per cycle.
+- Fill and sweep length add up to about 284 cycles, against 300.
+- The shot path takes 11 of its 12 cycles.
+- The SRAM read path keeps about 1.26 ns of slack at the slow corner (5.29 ns clock-to-output
+  at 34 fF, 5% derate, 0.2 ns uncertainty).
+- The tile outline gives 0.52 mm2 at 58%.
+- The west and north pin counts fit their edges.
+- The static drop split of 1% in the tile and 2% at the top adds up to the 3% allowed.
