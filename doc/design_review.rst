@@ -48,8 +48,9 @@ first top placement (utilization by strip and global-route overflow) and the flo
        8c + 9, but tile 1 computes (0, c) in cycle 8c + 8. Row 0 of tile t+1 arrives in cycle
        8c + 2, is used in 8c + 15 and is overwritten in 8c + 10.
      - serious
-     - A node is computed two cycles after its east neighbour arrives, from a delay line of 19
-       nodes, and the south halo is held two deep. The fill grows by two cycles.
+     - A node is computed two cycles after its east neighbour arrives, from a delay line of 18
+       nodes. Both halo inputs are loaded in cycle 8c + 9, when the north halo has just arrived
+       and the south halo is still shown, so one register each serves rows 0 and 7.
      - Testbench run workload, with hot spots on band edges and every node of every band
        compared with the model. Run step320 measures the longer sweep
    * - 4

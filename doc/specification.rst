@@ -200,12 +200,14 @@ node on feed_out exactly TILE_LATENCY cycles (a package constant) after it was p
 again in 256 consecutive cycles. feed_out carries the new R and S, the node's dx and dy, and
 feed_out_changed, which is high when R' or S' differs from the old value.
 
-A node is computed two cycles after its east neighbour (r, c+1) arrives, from a delay line of 19
-nodes. Columns past 31 read as zero, so the tile flushes its last column by itself. Halo values
-cross to the neighbouring tiles once per column: tile t sends its row 0 to tile t-1 on
-halo_up_out, and its row 7 to tile t+1 on halo_dn_out. The north halo passes one register in
-each tile and arrives just in time. The south halo arrives about 13 cycles before it is used,
-so it is held two deep. Tile 0's halo_up_in and tile 3's halo_dn_in are tied to zero.
+A node is computed two cycles after its east neighbour (r, c+1) reaches the tile's input
+register, from a delay line of 18 nodes (the input register and 17 more). Columns past 31 read
+as zero, so the tile flushes its last column by itself. Halo values cross to the neighbouring
+tiles once per column: tile t sends its row 0 to tile t-1 on halo_up_out, and its row 7 to tile
+t+1 on halo_dn_out. Both halo inputs are loaded in one cycle per column, 8c + 9 counted from
+the sweep's first node, which is the first cycle in which the band above shows its row 7 of
+column c and the last in which the band below shows its row 0. One register each then serves
+row 0 in cycle 8c + 10 and row 7 in 8c + 17. Tile 0's halo_up_in and tile 3's halo_dn_in are tied to zero.
 
 A node whose window (centre and four neighbours, both layers) and energy are all zero has a
 zero result and zero displacement, so the arithmetic stages are not clocked for it and their
@@ -228,7 +230,7 @@ Sweep
    * - word split and feed to the tile
      - 2
    * - column window and halo transit
-     - 12
+     - 10
    * - arithmetic pipeline
      - 6
    * - output, pairing, SRAM write
@@ -236,9 +238,9 @@ Sweep
    * - energy and displacement haul along the row
      - 3
    * - fill, total
-     - about 28
+     - about 26
 
-A sweep ends about 284 cycles after its step start, which must be within 300. The longest
+A sweep ends about 282 cycles after its step start, which must be within 300. The longest
 sweep since the last compute reset is readable in the SWEEP register.
 
 Shot

@@ -18,7 +18,7 @@ package thc_pkg;
   localparam int DISP_SCALE = 9;
 
   // Feed input to feed output of one node, in clk cycles, at the tile's ports
-  localparam int TILE_LATENCY = 20;
+  localparam int TILE_LATENCY = 16;
 
   // Shortest programmable time step
   localparam int STEP_MIN = 320;

@@ -1,0 +1,195 @@
+// Delay line, halo registers and stencil window of one tile
+//
+// Nodes enter the pin register in column-major order and move down a line of 18 positions.
+// When a node reaches position 9, its north and south neighbours sit beside it, its east
+// neighbour at position 1 and its west neighbour at 17, and we register the neighbour sums
+// and the substrate gradients as it moves on to the centre at position 10. Rows 0 and 7 take
+// their outer neighbour from the halo registers, and the first and last columns read zero.
+// The sums are loaded only for a window that is not all zero.
+module thc_tile_window
+  import thc_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  scan_en,
+
+  input  logic                  feed_in_valid,
+  input  logic [TEMP_BITS-1:0]  feed_in_r,
+  input  logic [TEMP_BITS-1:0]  feed_in_s,
+  input  logic [TEMP_BITS-1:0]  feed_in_energy,
+
+  input  logic                  line_shift,
+  input  logic                  halo_up_load,
+  input  logic                  halo_dn_load,
+  input  logic                  halo_in_load,
+  input  logic                  north_edge,
+  input  logic                  south_edge,
+  input  logic                  west_edge,
+  input  logic                  east_edge,
+
+  input  logic [TEMP_BITS-1:0]  halo_up_in_r,
+  input  logic [TEMP_BITS-1:0]  halo_up_in_s,
+  input  logic [TEMP_BITS-1:0]  halo_dn_in_r,
+  input  logic [TEMP_BITS-1:0]  halo_dn_in_s,
+  output logic [TEMP_BITS-1:0]  halo_up_out_r,
+  output logic [TEMP_BITS-1:0]  halo_up_out_s,
+  output logic [TEMP_BITS-1:0]  halo_dn_out_r,
+  output logic [TEMP_BITS-1:0]  halo_dn_out_s,
+
+  output logic                  window_nonzero,
+  output logic [TEMP_BITS-1:0]  centre_r,
+  output logic [TEMP_BITS-1:0]  centre_s,
+  output logic [TEMP_BITS-1:0]  energy,
+  output logic [TEMP_BITS:0]    vertical_r,
+  output logic [TEMP_BITS:0]    vertical_s,
+  output logic [TEMP_BITS:0]    horizontal_r,
+  output logic [TEMP_BITS:0]    horizontal_s,
+  output logic signed [TEMP_BITS:0] gradient_x,
+  output logic signed [TEMP_BITS:0] gradient_y
+);
+
+  localparam int CENTRE = BAND_ROWS + 2;
+  localparam int WINDOW = CENTRE - 1;
+  localparam int EAST = WINDOW - BAND_ROWS;
+  localparam int WEST = WINDOW + BAND_ROWS;
+  localparam int LENGTH = WEST + 1;
+
+  logic [LENGTH-1:1][TEMP_BITS-1:0] line_r;
+  logic [LENGTH-1:1][TEMP_BITS-1:0] line_s;
+  logic [CENTRE:1][TEMP_BITS-1:0]   line_energy;
+
+  // Pin registers, position 0 of the line
+  logic                 input_clk;
+  logic [TEMP_BITS-1:0] input_r;
+  logic [TEMP_BITS-1:0] input_s;
+  logic [TEMP_BITS-1:0] input_energy;
+
+  thc_clock_gate u_gate_input (
+    .clk(clk),
+    .enable(feed_in_valid),
+    .scan_en(scan_en),
+    .gated_clk(input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    input_r <= feed_in_r;
+    input_s <= feed_in_s;
+    input_energy <= feed_in_energy;
+  end
+
+  // Delay line
+  logic line_clk;
+
+  thc_clock_gate u_gate_line (
+    .clk(clk),
+    .enable(line_shift),
+    .scan_en(scan_en),
+    .gated_clk(line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    line_r <= {line_r[LENGTH-2:1], input_r};
+    line_s <= {line_s[LENGTH-2:1], input_s};
+    line_energy <= {line_energy[CENTRE-1:1], input_energy};
+  end
+
+  // Halo out, rows 0 and 7 from the pin register
+  logic halo_up_clk;
+  logic halo_dn_clk;
+
+  thc_clock_gate u_gate_halo_up (
+    .clk(clk),
+    .enable(halo_up_load),
+    .scan_en(scan_en),
+    .gated_clk(halo_up_clk)
+  );
+
+  thc_clock_gate u_gate_halo_dn (
+    .clk(clk),
+    .enable(halo_dn_load),
+    .scan_en(scan_en),
+    .gated_clk(halo_dn_clk)
+  );
+
+  always_ff @(posedge halo_up_clk) begin
+    halo_up_out_r <= input_r;
+    halo_up_out_s <= input_s;
+  end
+
+  always_ff @(posedge halo_dn_clk) begin
+    halo_dn_out_r <= input_r;
+    halo_dn_out_s <= input_s;
+  end
+
+  // Halo in
+  // Node (r, c), presented in cycle 8c + r, forms its window in cycle 8c + r + 10. The band
+  // above shows its row 7 on halo_dn_out from 8c + 9 to 8c + 16 and the band below its row 0
+  // on halo_up_out from 8c + 2 to 8c + 9. We load both at the end of 8c + 9, which is the
+  // first cycle of the one and the last of the other, and they serve rows 0 and 7 of column c
+  // in 8c + 10 and 8c + 17.
+  logic                 halo_in_clk;
+  logic [TEMP_BITS-1:0] above_r;
+  logic [TEMP_BITS-1:0] above_s;
+  logic [TEMP_BITS-1:0] below_r;
+  logic [TEMP_BITS-1:0] below_s;
+
+  thc_clock_gate u_gate_halo_in (
+    .clk(clk),
+    .enable(halo_in_load),
+    .scan_en(scan_en),
+    .gated_clk(halo_in_clk)
+  );
+
+  always_ff @(posedge halo_in_clk) begin
+    above_r <= halo_up_in_r;
+    above_s <= halo_up_in_s;
+    below_r <= halo_dn_in_r;
+    below_s <= halo_dn_in_s;
+  end
+
+  // Window of the node at position 9
+  logic [TEMP_BITS-1:0] north_r;
+  logic [TEMP_BITS-1:0] north_s;
+  logic [TEMP_BITS-1:0] south_r;
+  logic [TEMP_BITS-1:0] south_s;
+  logic [TEMP_BITS-1:0] west_r;
+  logic [TEMP_BITS-1:0] west_s;
+  logic [TEMP_BITS-1:0] east_r;
+  logic [TEMP_BITS-1:0] east_s;
+
+  assign north_r = north_edge ? above_r : line_r[WINDOW+1];
+  assign north_s = north_edge ? above_s : line_s[WINDOW+1];
+  assign south_r = south_edge ? below_r : line_r[WINDOW-1];
+  assign south_s = south_edge ? below_s : line_s[WINDOW-1];
+  assign west_r = west_edge ? '0 : line_r[WEST];
+  assign west_s = west_edge ? '0 : line_s[WEST];
+  assign east_r = east_edge ? '0 : line_r[EAST];
+  assign east_s = east_edge ? '0 : line_s[EAST];
+
+  assign window_nonzero = |{line_r[WINDOW], line_s[WINDOW], line_energy[WINDOW],
+                            north_r, north_s, south_r, south_s, west_r, west_s, east_r, east_s};
+
+  // Neighbour sums and gradients
+  logic window_clk;
+
+  thc_clock_gate u_gate_window (
+    .clk(clk),
+    .enable(line_shift & window_nonzero),
+    .scan_en(scan_en),
+    .gated_clk(window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    vertical_r <= north_r + (TEMP_BITS + 1)'(south_r);
+    vertical_s <= north_s + (TEMP_BITS + 1)'(south_s);
+    horizontal_r <= west_r + (TEMP_BITS + 1)'(east_r);
+    horizontal_s <= west_s + (TEMP_BITS + 1)'(east_s);
+    gradient_x <= east_s - (TEMP_BITS + 1)'(west_s);
+    gradient_y <= south_s - (TEMP_BITS + 1)'(north_s);
+  end
+
+  // Centre
+  assign centre_r = line_r[CENTRE];
+  assign centre_s = line_s[CENTRE];
+  assign energy = line_energy[CENTRE];
+
+endmodule
