@@ -3,7 +3,7 @@ include = "signoff/thc_tile.limits.toml"
 design = "designs/thc_tile.json"
 
 [files]
-synth = "build/thc_tile/results/1_synth.v"
+synth = "build/thc_tile/results/1_2_yosys.v"
 odb = "build/thc_tile/results/6_final.odb"
 gds = "build/thc_tile/results/6_final.gds"
 
@@ -14,3 +14,17 @@ sdc = ["constraints/thc_tile_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/thc_tile_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the four scan chains are stitched after global placement"
+
+# Tile boundary budget: every port is registered on both sides, the outside takes 60% of the period
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "sg13g2_buf_4"
+load_ff = 20

@@ -1,0 +1,116 @@
+# Saloum-THC build
+
+FLOW_HOME ?= /opt/orfs/flow
+SIGNOFF ?= signoff
+
+.PHONY: all
+all: tile-final
+
+# Tile flow
+# A stage runs again when the hash of its inputs differs from its stamp. The hash covers the
+# stage's own scripts and the stamp of the stage before, so a change reaches every later stage,
+# while touching a file without changing it reruns nothing.
+TILE_BUILD := build/thc_tile
+TILE_STAMPS := $(TILE_BUILD)/stamps
+TILE_RESULTS := $(TILE_BUILD)/results
+TILE_CONFIG := flow/tile/config.mk
+
+TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(TILE_CONFIG) \
+	WORK_HOME=$(TILE_BUILD) \
+	RESULTS_DIR=$(TILE_RESULTS) \
+	LOG_DIR=$(TILE_BUILD)/logs \
+	REPORTS_DIR=$(TILE_BUILD)/reports \
+	OBJECTS_DIR=$(TILE_BUILD)/objects
+
+# stage, ORFS goals, result that must exist, inputs
+define tile_stage
+	@mkdir -p $(TILE_STAMPS)
+	@hash=$$(sha256sum $(4) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(3) ] && [ "$$hash" = "$$(cat $(TILE_STAMPS)/$(1) 2>/dev/null)" ]; then \
+		echo "tile $(1): inputs unchanged"; \
+	else \
+		rm -f $(TILE_STAMPS)/$(1) && \
+		$(TILE_ORFS) $(2) && \
+		echo $$hash > $(TILE_STAMPS)/$(1); \
+	fi
+endef
+
+TILE_RTL = rtl/thc_pkg.sv rtl/thc_clock_gate.sv $(sort $(wildcard rtl/thc_tile*.sv))
+TILE_SDC = constraints/thc_tile_func.sdc constraints/thc_tile_shift.sdc
+
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-abstract
+
+TILE_SYNTH_INPUTS = $(TILE_RTL) $(TILE_CONFIG) flow/tile/thc_tile.sdc $(TILE_SDC)
+TILE_FLOORPLAN_INPUTS = $(TILE_STAMPS)/synth $(addprefix flow/tile/,tracks.tcl fastroute.tcl pins.tcl scan_replace.tcl pdn.tcl)
+
+tile-synth:
+	$(call tile_stage,synth,do-yosys-canonicalize do-yosys do-1_synth,$(TILE_RESULTS)/1_synth.odb,$(TILE_SYNTH_INPUTS))
+
+tile-floorplan: tile-synth
+	$(call tile_stage,floorplan,do-floorplan,$(TILE_RESULTS)/2_floorplan.odb,$(TILE_FLOORPLAN_INPUTS))
+
+tile-place: tile-floorplan
+	$(call tile_stage,place,do-place,$(TILE_RESULTS)/3_place.odb,$(TILE_STAMPS)/floorplan flow/tile/scan_stitch.tcl flow/tile/place_repair.tcl)
+
+tile-cts: tile-place
+	$(call tile_stage,cts,do-cts,$(TILE_RESULTS)/4_cts.odb,$(TILE_STAMPS)/place flow/tile/post_cts.tcl)
+
+tile-route: tile-cts
+	$(call tile_stage,route,do-route,$(TILE_RESULTS)/5_route.odb,$(TILE_STAMPS)/cts)
+
+tile-final: tile-route
+	$(call tile_stage,final,do-finish do-gds,$(TILE_RESULTS)/6_final.gds,$(TILE_STAMPS)/route)
+
+# Views for the top, one session per corner
+# With several corners loaded, every view would get the slow corner's clock-to-output.
+TILE_VIEW_CORNERS = slow fast
+
+tile-abstract: tile-final
+	@mkdir -p $(TILE_STAMPS)
+	@hash=$$(sha256sum $(TILE_STAMPS)/final flow/tile/abstract.tcl constraints/thc_tile_func.sdc | sha256sum | cut -d' ' -f1); \
+	if [ -f $(TILE_RESULTS)/thc_tile.lef ] && [ "$$hash" = "$$(cat $(TILE_STAMPS)/abstract 2>/dev/null)" ]; then \
+		echo "tile abstract: inputs unchanged"; \
+	else \
+		rm -f $(TILE_STAMPS)/abstract && \
+		for corner in $(TILE_VIEW_CORNERS); do \
+			TILE_CORNER=$$corner TILE_RESULTS=$(TILE_RESULTS) FLOW_HOME=$(FLOW_HOME) \
+			openroad -no_splash -threads 4 -exit flow/tile/abstract.tcl \
+				> $(TILE_BUILD)/logs/abstract_$$corner.log 2>&1 || exit 1; \
+		done && \
+		echo $$hash > $(TILE_STAMPS)/abstract; \
+	fi
+
+# Placement check for CI
+# The tile runs through placement, then each mode's constraints are read on the placed
+# database. An unconstrained endpoint, a constraint that matches nothing, an illegal
+# placement, an unconnected supply, or a log that lacks the check's last line fails it.
+TILE_CHECK_LOG := $(TILE_BUILD)/logs/ci_place
+TILE_CHECK_SDC ?= $(TILE_SDC)
+
+.PHONY: ci-tile-place tile-check-place
+ci-tile-place: tile-place
+	@$(MAKE) --no-print-directory tile-check-place
+
+tile-check-place:
+	@mkdir -p $(TILE_CHECK_LOG)
+	@status=0; \
+	for sdc in $(TILE_CHECK_SDC); do \
+		log=$(TILE_CHECK_LOG)/$$(basename $$sdc .sdc).log; \
+		TILE_ODB=$(TILE_RESULTS)/3_place.odb TILE_CHECK_SDC=$$sdc FLOW_HOME=$(FLOW_HOME) \
+			openroad -no_splash -threads 4 -exit flow/tile/check_place.tcl > $$log 2>&1; \
+		flow/tile/check_place.sh $$log || status=1; \
+	done; \
+	exit $$status
+
+# Early sign-off on the placed tile
+.PHONY: tile-early
+tile-early: tile-place
+	$(SIGNOFF) run signoff/thc_tile.toml --early $(TILE_RESULTS)/3_place.odb --out build/signoff-early/thc_tile -j 4
+
+.PHONY: clean-tile
+clean-tile:
+	rm -rf $(TILE_BUILD)
+
+# Top level
+-include flow/top/top.mk
