@@ -114,8 +114,32 @@ Tile boundary
 Every tile port is registered on both sides, next to the pin inside the tile and next to the
 tile in the top (in strip F for the north edge, in the neighbouring tile for the halo). Each
 path that crosses the tile boundary is therefore register to register, and the budget of a
-tile port is the wire and the clock skew between two flops on either side of it. The
-constraints give each tile port its share of the period on that rule.
+tile port is the wire and the clock skew between two flops on either side of it.
+
+We give the outside 60% of the period and the tile 40%. The tile's share covers its pin-to-
+register path, setup and uncertainty included. The outside share covers the sending register's
+clock-to-output, the wire and the skew between the levels. Minimum delays are zero, so each
+tile fixes its own input hold against an outside path of no delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Period
+     - Outside (60%)
+     - Tile (40%)
+   * - func
+     - 7.272 ns
+     - 4.363 ns
+     - 2.909 ns
+   * - shift
+     - 40 ns
+     - 24 ns
+     - 16 ns
+
+Between two tiles both ends are tile shares, so 20% of the period (1.454 ns in func) is left for
+the 30 um channel, which is ample. rst_n reaches the tile already synchronized and is timed as a
+clk input on the same budget, so its flops get recovery and removal checks.
 
 Top strips
 ----------
