@@ -3,7 +3,7 @@ include = "signoff/thc_top.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/thc_top/results/1_synth.v"
+synth = "build/thc_top/results/1_2_yosys.v"
 odb = "build/thc_top/results/6_final.odb"
 gds = "build/thc_top/results/6_final.gds"
 
@@ -20,3 +20,15 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "thc_tile"
+lef = "build/thc_top/tile/thc_tile.lef"
+gds = "build/thc_tile/results/6_final.gds"
+lib = { slow = "build/thc_top/tile/thc_tile_slow.lib", fast = "build/thc_top/tile/thc_tile_fast.lib", typical = "build/thc_top/tile/thc_tile_typ.lib" }
+
+# hresetn is released synchronously to hclk, so it is timed with the AHB-Lite inputs
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func"]
+input_ns = [0.0, 11.0]

@@ -1,0 +1,78 @@
+# thc_top, scan shift mode
+
+# Clocks
+set clk_period 40.0
+set hclk_period 40.0
+
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 0.2 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+create_clock -name hclk -period $hclk_period [get_ports hclk]
+set_clock_uncertainty -setup 0.5 [get_clocks hclk]
+set_clock_uncertainty -hold 0.05 [get_clocks hclk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Mode
+# The flow reads this file with TOP_TEST_PORTS_FREE set and leaves scan_en and test_mode free, so
+# that their nets are buffered and shift paths get hold repair. Sign-off holds them as below.
+if {![info exists ::env(TOP_TEST_PORTS_FREE)]} {
+  # Shift mode holds every chain in shift and bypasses the rst_n synchronizer.
+  set_case_analysis 1 [get_ports scan_en]
+  # test_mode is held too, since it selects the rst_n path.
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# Port drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+set hclk_outside [at_mean_arrival hclk]
+
+# Ports, 10 ns on either side in shift
+set port_delay 10.0
+
+set clk_inputs {shot_in_valid shot_in_data[*] scan_en test_mode}
+set clk_outputs {shot_in_ready shot_out_valid shot_out_data[*]}
+set hclk_inputs {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready hresetn scan_in[5]}
+set hclk_outputs {ahb_hrdata[*] ahb_hreadyout ahb_hresp scan_out[5]}
+for {set bit 0} {$bit < 22} {incr bit} {
+  if {$bit != 5} {
+    lappend clk_inputs "scan_in\[$bit\]"
+    lappend clk_outputs "scan_out\[$bit\]"
+  }
+}
+
+set_input_delay {*}$clk_outside -max $port_delay [get_ports $clk_inputs]
+set_input_delay {*}$clk_outside -min 0.0 [get_ports $clk_inputs]
+set_output_delay {*}$clk_outside -max $port_delay [get_ports $clk_outputs]
+set_output_delay {*}$clk_outside -min 0.0 [get_ports $clk_outputs]
+
+# hresetn is released on an hclk edge and used directly, so it is timed like the bus.
+set_input_delay {*}$hclk_outside -max $port_delay [get_ports $hclk_inputs]
+set_input_delay {*}$hclk_outside -min 0.0 [get_ports $hclk_inputs]
+set_output_delay {*}$hclk_outside -max $port_delay [get_ports $hclk_outputs]
+set_output_delay {*}$hclk_outside -min 0.0 [get_ports $hclk_outputs]
+
+# Compute reset
+# rst_n is asynchronous, and test_mode takes it straight to the compute registers. Its input delay
+# only gives the port a clock, since the bound of one clk period below replaces the clocked check,
+# and it has no hold check.
+set_input_delay {*}$clk_outside 0.0 [get_ports rst_n]
+set_max_delay $clk_period -from [get_ports rst_n] -ignore_clock_latency
+set_false_path -hold -from [get_ports rst_n]
+
+# Crossings between clk and hclk
+# The clocks stay asynchronous in shift, and no chain crosses between them. The functional
+# crossings keep a bound of one period, and hold is not checked.
+set_max_delay $clk_period -from [get_clocks clk] -to [get_clocks hclk] -ignore_clock_latency
+set_max_delay $clk_period -from [get_clocks hclk] -to [get_clocks clk] -ignore_clock_latency
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
