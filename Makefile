@@ -64,7 +64,7 @@ tile-final: tile-route
 
 # Views for the top, one session per corner
 # With several corners loaded, every view would get the slow corner's clock-to-output.
-TILE_VIEW_CORNERS = slow fast
+TILE_VIEW_CORNERS = fast slow typ
 
 tile-abstract: tile-final
 	@mkdir -p $(TILE_STAMPS)
@@ -114,3 +114,30 @@ clean-tile:
 
 # Top level
 -include flow/top/top.mk
+
+# Floorplan and scan targets on the placed databases
+FLOORPLAN_CHECK = openroad -no_init -no_splash -threads 2 -exit flow/check_floorplan.tcl
+
+.PHONY: tile-check-floorplan top-check-floorplan
+tile-check-floorplan: tile-place
+	CHECK_ODB=$(TILE_RESULTS)/3_place.odb CHECK_CONFIG=$(TILE_CONFIG) $(FLOORPLAN_CHECK)
+
+top-check-floorplan: top-place
+	CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_CONFIG=$(TOP_CONFIG) $(FLOORPLAN_CHECK)
+
+# Landing checks
+# The bench, mutants and the lock on both levels, both levels placed, their constraints held to
+# the limits by the early sign-off, and the floorplan and scan targets.
+CI_OUT := build/ci
+CI_JOBS ?= 12
+
+.PHONY: ci ci-signoff ci-early
+ci: ci-signoff ci-tile-place tile-check-floorplan top-check-floorplan ci-early
+
+ci-signoff:
+	$(SIGNOFF) run signoff/thc_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/thc_top -j $(CI_JOBS)
+	$(SIGNOFF) run signoff/thc_tile.toml --only lock,design,bench --out $(CI_OUT)/thc_tile -j 4
+
+ci-early: tile-place top-place
+	$(SIGNOFF) run signoff/thc_tile.toml --early $(TILE_RESULTS)/3_place.odb --out $(CI_OUT)/early_thc_tile -j 4
+	$(SIGNOFF) run signoff/thc_top.toml --early $(TOP_RESULTS)/3_place.odb --out $(CI_OUT)/early_thc_top -j 4

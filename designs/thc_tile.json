@@ -11,14 +11,67 @@
     "rtl/thc_tile.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 7.272, "target_ns": 7.272}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "bench": null,
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.272,
+      "target_ns": 7.272
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "thc_tb",
+    "files": [
+      "rtl/thc_sync2.sv",
+      "rtl/thc_ahb_regs.sv",
+      "rtl/thc_cfg_sync.sv",
+      "rtl/thc_config.sv",
+      "rtl/thc_deposit.sv",
+      "rtl/thc_disp_feeder.sv",
+      "rtl/thc_energy_feeder.sv",
+      "rtl/thc_interp.sv",
+      "rtl/thc_reset_sync.sv",
+      "rtl/thc_shot_input.sv",
+      "rtl/thc_shot_output.sv",
+      "rtl/thc_sram_256x32.sv",
+      "rtl/thc_sram_256x64.sv",
+      "rtl/thc_state_feeder.sv",
+      "rtl/thc_status_sync.sv",
+      "rtl/thc_sweep_seq.sv",
+      "rtl/thc_top.sv",
+      "model/thc_model_pkg.sv",
+      "tb/thc_tb_pkg.sv",
+      "tb/thc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 20,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_tile0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/thc_model_pkg.sv",
   "macros": [],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/tile/config.mk", "sdc": ["constraints/thc_tile_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/tile/config.mk",
+    "sdc": [
+      "constraints/thc_tile_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

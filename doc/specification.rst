@@ -125,21 +125,21 @@ grid, the displacement and every corrected shot are exactly as if the sweep had 
   E_(k-1), the sweep is skipped. The banks swap as usual, and the state bank and displacement
   buffer that the sweep would have written are flagged zero. A state bank is flagged zero by a
   compute reset, by a sweep that wrote only zeros, and by a zero skip.
-- Steady skip. At T_k, if the last two sweeps ran in consecutive steps, neither changed a node
-  or read energy, no configuration set has been activated since the earlier of them (T_k
-  included), and no energy was binned for E_(k-1), the sweep is skipped and neither the state
-  banks nor the displacement buffers swap. The energy banks swap as usual. Later steady skips
-  follow for as long as the energy and activation conditions hold.
-
-Two unchanged sweeps are needed, not one, because of the displacement. After one unchanged sweep
-m the active buffer still holds D_(m-1), which was computed from the grid before sweep m-1 and
-can differ from D_m. After two, D_(m-1) and D_m are computed from equal grids with equal gains,
-so holding the buffers gives exactly the displacement that sweep m+1 would have written.
+- Steady skip. At T_k, if the last sweep that ran changed no node and read no energy, no
+  configuration set has been activated since it ran (T_k included), and no energy was binned
+  for E_(k-1), the sweep is skipped. The energy banks swap as usual. The state banks and the
+  displacement buffers swap at the first such skip after a sweep, as at any step start, and hold
+  at every later one.
 
 The steady skip is needed because rounding leaves small residues that never decay. With a_R =
 a_S = c = 32 and k_R = k_S = 8, a lone node at R = S = 15 rounds back to 15 in every sweep (the
 sum is 59,400, which is 14.502 after the shift) and its neighbours round to zero. Without the
 steady skip such a grid is swept at full power for as long as the beam is blanked.
+
+The swap at the first skip matters. Say sweep m changed nothing and step m+1 is skipped. Shots
+in step m+1 must see D_m, which sweep m has just written and which can differ from D_(m-1)
+because sweep m-1 may have moved the grid. Swapping makes D_m active. Every later skipped sweep
+would have written displacement(X_m) = D_m again, so from then on the buffers hold.
 
 "Energy was binned for E_(k-1)" means that a shot was accepted during step k-1. A pending flop
 per energy bank records it at acceptance, so a deposit whose write lands after T_k still stops
@@ -238,9 +238,10 @@ Sweep
    * - energy and displacement haul along the row
      - 3
    * - fill, total
-     - about 26
+     - 30
 
-A sweep ends about 282 cycles after its step start, which must be within 300. The longest
+A sweep ends 286 cycles after its step start (270 plus the tile latency of 16), which must
+be within 300. The longest
 sweep since the last compute reset is readable in the SWEEP register.
 
 Shot

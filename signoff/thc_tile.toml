@@ -15,6 +15,13 @@ sdc = ["constraints/thc_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/thc_tile_shift.sdc"]
 
+# The top's memories, for the bench that tests the tile where it stands
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]

@@ -23,9 +23,9 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "thc_tile"
-lef = "build/thc_top/tile/thc_tile.lef"
+lef = "build/thc_tile/results/thc_tile.lef"
 gds = "build/thc_tile/results/6_final.gds"
-lib = { slow = "build/thc_top/tile/thc_tile_slow.lib", fast = "build/thc_top/tile/thc_tile_fast.lib", typical = "build/thc_top/tile/thc_tile_typ.lib" }
+lib = { slow = "build/thc_tile/results/thc_tile_slow.lib", fast = "build/thc_tile/results/thc_tile_fast.lib", typical = "build/thc_tile/results/thc_tile_typ.lib" }
 
 # hresetn is released synchronously to hclk, so it is timed with the AHB-Lite inputs
 [[timing.port]]
