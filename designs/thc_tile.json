@@ -53,7 +53,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=partial",
+      "+test=step320",
+      "+test=ahb",
+      "+test=edges",
+      "+test=gaps",
+      "+test=cold",
+      "+test=decay",
+      "+test=residue",
+      "+test=resets",
+      "+test=crossing"
     ]
   },
   "spec": "doc/specification.rst",

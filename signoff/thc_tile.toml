@@ -35,3 +35,8 @@ input_pct = [0.0, 60.0]
 output_pct = [0.0, 60.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile's reset arrives already synchronized by the top, so no reset bypass inside the tile reads test_mode; the port keeps the partition's test interface whole"
