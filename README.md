@@ -1,0 +1,56 @@
+# Saloum-THC
+
+Saloum-THC is the thermal placement corrector of a variable-shaped-beam mask writer. It keeps a
+32 x 32 two-layer thermal model of the plate under the 524 um window that follows the beam, bins
+the energy of every shot into it, sweeps the grid once per time step with four identical
+hardened tiles, and moves every shot by the expansion interpolated at its position, one shot
+every two cycles at 137.5 MHz. It is built on IHP SG13G2 with ten single-port SRAMs.
+
+![Routed tile and placed top](runs/img/thc_tile_routed.png)
+
+The documents are in `doc/`: the specification, the interface, the floorplan, clocking and test,
+the integration notes and the design review table. Run records are in `runs/`.
+
+## Targets and results
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Compute clock, slow corner | 137.5 MHz (7.272 ns) | tile routed setup slack +0.346 ns | sign-off of `tile-flow-3` |
+| Hold, fast corner | 0 ns | tile +0.024 ns | sign-off of `tile-flow-3` |
+| Shot rate | one per 2.0 cycles | 2.0 | bench `workload` |
+| Shot latency | 12 cycles at most | 11 | bench, all runs |
+| Sweep length | 300 cycles at most | 286 | bench `workload` (SWEEP register) |
+| Tile utilization | 58% | 57.4% routed | `tile-flow-3` |
+| Outline | 3.5:1 | 3902.4 x 1115.0 um, 3.50:1 | `top-flow-2` |
+| Channels between tiles | 30 um at most | 29.76 um | `top-flow-2` |
+| Top global-route overflow | 0 | 0 | `top-flow-2` |
+| Top setup at placement | within 5% of the period | -0.183 ns | `top-flow-2` |
+| Flops behind clock gates | 90% at least | tile 100%, top 99.4% (synthesis) | trial synthesis |
+| Static IR drop | 1% tile, 2% top | tile passes sign-off | sign-off of `tile-flow-3` |
+| Idle / partial power | 15% / 55% of full load | not yet measured | |
+| Skew, compute domain | 0.7 ns | not yet measured flat | |
+
+The design is not signed off. The open items are listed in `signoff/pending`.
+
+## Tools
+
+The project needs the tools installed on the build machine: `signoff` (the project's sign-off
+command; only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with OpenROAD and
+Yosys (read_slang), Verilator, Icarus Verilog, KLayout and the IHP SG13G2 PDK in `$PDK_ROOT`.
+The build writes to `build/`, which may be a link to a cache folder.
+
+## Test command
+
+    make ci
+
+It runs the lock, design, bench and mutant checks of `signoff` on both levels, the tile and the
+top through global placement with their placement checks, the floorplan and scan check on both
+placed databases, and `signoff run --early` on both levels. `.ci/run` calls it.
+
+## Building
+
+| Target | Result |
+|---|---|
+| `make tile-final` | routed tile and its GDS in `build/thc_tile/results/` |
+| `make tile-abstract` | tile LEF and Liberty at the slow and fast corners |
+| `make top-place` | placed top in `build/thc_top/results/` |
