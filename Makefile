@@ -141,3 +141,7 @@ ci-signoff:
 ci-early: tile-place top-place
 	$(SIGNOFF) run signoff/thc_tile.toml --early $(TILE_RESULTS)/3_place.odb --out $(CI_OUT)/early_thc_tile -j 4
 	$(SIGNOFF) run signoff/thc_top.toml --early $(TOP_RESULTS)/3_place.odb --out $(CI_OUT)/early_thc_top -j 4
+
+# Own checks
+-include checks/checks.mk
+-include checks/power.mk
