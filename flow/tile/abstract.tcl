@@ -2,7 +2,11 @@
 set corner $::env(TILE_CORNER)
 set results $::env(TILE_RESULTS)
 set lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
-set libraries {slow sg13g2_stdcell_slow_1p08V_125C.lib fast sg13g2_stdcell_fast_1p32V_m40C.lib}
+set libraries {
+  slow sg13g2_stdcell_slow_1p08V_125C.lib
+  fast sg13g2_stdcell_fast_1p32V_m40C.lib
+  typ sg13g2_stdcell_typ_1p20V_25C.lib
+}
 
 read_liberty $lib_dir/[dict get $libraries $corner]
 read_db $results/6_final.odb

@@ -8,17 +8,20 @@ TOP_HOOKS := $(TOP_ROOT)/flow/top
 SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 
-# Tile abstract, written from the tile's database by top.mk
-export TILE_VIEWS ?= $(TOP_ROOT)/build/thc_top/tile
+# Tile views, written from the routed tile by tile-abstract
+export TILE_VIEWS ?= $(TOP_ROOT)/build/thc_tile/results
 
 # Sources
-export VERILOG_FILES ?= $(addprefix $(TOP_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_ROOT)/design.json))
-export SDC_FILE ?= $(TOP_ROOT)/constraints/thc_top_func.sdc
+ifndef VERILOG_FILES
+export VERILOG_FILES := $(addprefix $(TOP_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_ROOT)/design.json))
+endif
+export TOP_FUNC_SDC = $(TOP_ROOT)/constraints/thc_top_func.sdc
+export SDC_FILE = $(TOP_HOOKS)/thc_top.sdc
 export TOP_TEST_PORTS_FREE = 1
 
 # Macros
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/lef/$(sram).lef) $(TILE_VIEWS)/thc_tile.lef
-export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/gds/$(sram).gds)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/gds/$(sram).gds) $(TILE_VIEWS)/6_final.gds
 export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/lib/$(sram)_slow_1p08V_125C.lib) $(TILE_VIEWS)/thc_tile_slow.lib
 export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/lib/$(sram)_fast_1p32V_m55C.lib) $(TILE_VIEWS)/thc_tile_fast.lib
 export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/lib/$(sram)_typ_1p20V_25C.lib) $(TILE_VIEWS)/thc_tile_typ.lib
@@ -32,6 +35,7 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
+export ABC_CLOCK_PERIOD_IN_PS = 7272
 export SYNTH_BLACKBOXES = thc_tile
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
@@ -45,6 +49,7 @@ export MAKE_TRACKS = $(TOP_HOOKS)/tracks.tcl
 export FASTROUTE_TCL = $(TOP_HOOKS)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+export POST_FLOORPLAN_TCL = $(TOP_HOOKS)/scan_replace.tcl
 
 # Macro rows
 export MACRO_PLACEMENT_TCL = $(TOP_HOOKS)/macros.tcl
@@ -65,8 +70,26 @@ export PDN_TCL = $(TOP_HOOKS)/pdn.tcl
 # Placement
 export PRE_IO_PLACEMENT_TCL = $(TOP_HOOKS)/pins.tcl
 export PLACE_DENSITY = 0.58
+export POST_GLOBAL_PLACE_TCL = $(TOP_HOOKS)/scan_stitch.tcl
 
 # Clock tree
 # The kit's fanout limit of 8 binds the clock buffers too.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(TOP_HOOKS)/pre_cts.tcl
+
+# Port budgets follow the built tree, so the constraints are read again before timing repair.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_HOOKS)/post_cts.tcl
+export TOP_FLOW_SDC = $(SDC_FILE)
+
+# Repair
+# The SRAM inputs need up to 1.05 ns of hold at the slow corner, so hold buffers are expected
+# there. The margin stays small to keep their count down.
+export HOLD_SLACK_MARGIN = 0.05
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/antenna_diodes.tcl
+# Filler goes in after detailed routing, since the router's antenna repair needs free sites for
+# its diodes. The kit's fill cells carry only the supply rails.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
