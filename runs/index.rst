@@ -1,0 +1,65 @@
+Run table
+=========
+
+One line per decisive run. Slack figures are at the slow corner for setup and the worst corner
+for hold, from the flow's own reports unless the record says otherwise. Records: first
+synthesis and the tile count, tile placement and routing, top first placement, top scan,
+clock tree and routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - tile-flow-1
+     - thc_tile
+     - placement
+     - -0.80
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - tile-flow-3
+     - thc_tile
+     - GDS, sign-off
+     - +0.346
+     - 0
+     - +0.024
+     - 0
+     - 0
+     - 292,463
+   * - top-flow-1
+     - thc_top
+     - global route
+     - 
+     - 
+     - 
+     - 1,784
+     - 
+     - 
+   * - top-flow-2
+     - thc_top
+     - global route
+     - -0.183
+     - -0.530
+     - -0.77 (before repair)
+     - 0
+     - 
+     - 454,100
+   * - top-flow-13
+     - thc_top
+     - GDS
+     - -1.13
+     - -39.3
+     - -0.21
+     - 0
+     - 0
+     - 550,625

@@ -6,7 +6,9 @@ the energy of every shot into it, sweeps the grid once per time step with four i
 hardened tiles, and moves every shot by the expansion interpolated at its position, one shot
 every two cycles at 137.5 MHz. It is built on IHP SG13G2 with ten single-port SRAMs.
 
-![Routed tile and placed top](runs/img/thc_tile_routed.png)
+![Routed top level with its four tiles and ten SRAMs](runs/img/thc_top_routed.png)
+
+*Routed top, run top-flow-13: SRAM rows in yellow, the four tiles along the south.*
 
 The documents are in `doc/`: the specification, the interface, the floorplan, clocking and test,
 the integration notes and the design review table. Run records are in `runs/`.
