@@ -1,0 +1,428 @@
+# Standard-cell power of thc_top at full load, at idle and at partial load
+
+set out $::env(POWER_OUT)
+set runs {workload idle partial}
+
+# Ratio limits of the standard-cell power to the workload's, in percent
+set limit(idle) 15.0
+set limit(partial) 55.0
+
+proc fail {message} {
+  puts "CHECK power FAIL $message"
+  exit 1
+}
+
+proc need_file {path what} {
+  if {$path eq "" || ![file readable $path]} {
+    fail "missing $what ($path)"
+  }
+}
+
+proc watts {value} {
+  format "%.3f mW" [expr {$value * 1e3}]
+}
+
+# Summary of the three runs
+if {![info exists ::env(POWER_RUN)]} {
+  foreach run $runs {
+    need_file $out/$run.power "result of the $run run"
+    set channel [open $out/$run.power]
+    set result($run) [read $channel]
+    close $channel
+  }
+
+  foreach run {idle partial} {
+    if {[dict get $result($run) basis] ne [dict get $result(workload) basis]} {
+      fail "the $run and workload results rest on different inputs"
+    }
+  }
+  set workload [dict get $result(workload) cells]
+  if {$workload <= 0.0} {
+    fail "workload standard-cell power is [watts $workload]"
+  }
+  puts [format "%-10s %14s %14s %14s %14s %14s" run "standard cells" sequential combinational clock macros]
+  foreach run $runs {
+    set figures $result($run)
+    puts [format "%-10s %14s %14s %14s %14s %14s" $run \
+      [watts [dict get $figures cells]] [watts [dict get $figures sequential]] \
+      [watts [dict get $figures combinational]] [watts [dict get $figures clock]] \
+      [watts [dict get $figures macros]]]
+  }
+  foreach run $runs {
+    puts "$run: [dict get $result($run) activity], annotated [dict get $result($run) annotated]"
+  }
+  puts "basis: [dict get $result(workload) basis]"
+
+  set verdict PASS
+  set line ""
+  foreach run {idle partial} {
+    set ratio($run) [expr {100.0 * [dict get $result($run) cells] / $workload}]
+    puts [format "%s / workload: %.1f%% (limit %.0f%%)" $run $ratio($run) $limit($run)]
+    if {$ratio($run) > $limit($run)} {
+      set verdict FAIL
+    }
+    append line [format " %s=%.1f%%" $run $ratio($run)]
+  }
+  if {[dict get $result(workload) estimate]} {
+    append line " (estimate)"
+  }
+  puts "CHECK power $verdict$line"
+  exit [expr {$verdict eq "PASS" ? 0 : 1}]
+}
+
+# Activity from a simulation of the same netlists
+proc annotate_gates {saif} {
+  read_saif -scope power_tb/bench/dut $saif
+}
+
+# Activity from RTL simulation
+# The netlists are flat below thc_top and thc_tile, so an RTL signal u_a/u_b/x is looked up as the
+# net u_a.u_b.x of the instance that owns it, and its activity is set on that net's drivers. A
+# cell that the RTL instantiates (the clock gates) keeps its name, so its pins match directly.
+# Synthesis leaves no name on most combinational nets, whose activity is then propagated from
+# the registers and ports.
+proc annotate_rtl {saif} {
+  global window_ns annotated_pin
+  set channel [open $saif]
+  set stack {}
+  set matched 0
+  set missed 0
+  while {[gets $channel line] >= 0} {
+    set line [string trim $line]
+    if {[regexp {^\(INSTANCE (\S+)} $line -> name]} {
+      lappend stack [string map {\\ ""} $name]
+      continue
+    }
+    if {$line eq "(NET"} {
+      lappend stack ""
+      continue
+    }
+    if {$line eq ")"} {
+      set stack [lrange $stack 0 end-1]
+      continue
+    }
+    if {![regexp {^\((\S+) \(T0 \d+\) \(T1 (\d+)\).*\(TC (\d+)\)\)$} $line -> name high toggles]} {
+      continue
+    }
+    set name [string map {\\ ""} $name]
+    set path [lrange $stack 3 end-1]
+    set density [expr {$toggles / $window_ns}]
+    set duty [expr {min(1.0, $high / ($window_ns * 1000.0))}]
+    if {[llength $path] == 0} {
+      set port [get_ports -quiet $name]
+      if {$port ne "" && [get_property $port direction] eq "input"} {
+        if {[lsearch {clk hclk} $name] < 0} {
+          set_power_activity -input_ports $port -density $density -duty $duty
+        }
+        incr matched
+        continue
+      }
+    }
+    set pins {}
+    foreach pin [rtl_pins $path $name] {
+      if {![string match sg13g2_tie* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend pins $pin
+        set annotated_pin([get_full_name $pin]) 1
+      }
+    }
+    if {[llength $pins] == 0} {
+      incr missed
+      continue
+    }
+    incr matched
+    set_power_activity -pins $pins -density $density -duty $duty
+  }
+  close $channel
+  puts "RTL signals matched to the netlist: $matched, not found: $missed"
+
+  # Tie cells have no RTL name and would otherwise get the default activity.
+  foreach tie [get_cells -hierarchical -filter "ref_name =~ sg13g2_tie*"] {
+    set duty [expr {[get_property $tie ref_name] eq "sg13g2_tiehi" ? 1.0 : 0.0}]
+    set_power_activity -pins [get_pins -of_objects $tie -filter "direction == output"] -density 0.0 -duty $duty
+  }
+}
+
+# Owning instance, then the flattened net name inside it
+proc rtl_pins {path name} {
+  set owner ""
+  set rest $path
+  while {[llength $rest] > 0} {
+    set instance [get_cells -quiet [join [concat $owner [lindex $rest 0]] /]]
+    if {$instance eq "" || ![get_property $instance is_hierarchical]} {
+      break
+    }
+    lappend owner [lindex $rest 0]
+    set rest [lrange $rest 1 end]
+  }
+  set prefix [join $owner /]
+  if {$prefix ne ""} {
+    append prefix /
+  }
+  if {[llength $rest] > 0} {
+    set cell [get_cells -quiet "$prefix[join $rest .]"]
+    if {$cell ne "" && ![get_property $cell is_hierarchical]} {
+      return [get_pins -quiet "$prefix[join $rest .]/$name"]
+    }
+  }
+  set net [get_nets -quiet "$prefix[join [concat $rest [list $name]] .]"]
+  if {$net eq ""} {
+    return {}
+  }
+  return [get_pins -quiet -of_objects $net -filter "direction == output"]
+}
+
+# One run
+# A failing step ends the check with its message, as a missing input does.
+if {[catch {
+  set run $::env(POWER_RUN)
+  set activity $::env(POWER_ACTIVITY)
+  set activity_kind $::env(POWER_ACTIVITY_KIND)
+  set top_netlist $::env(POWER_TOP_NETLIST)
+  set tile_netlist $::env(POWER_TILE_NETLIST)
+  set top_spef [expr {[info exists ::env(POWER_TOP_SPEF)] ? $::env(POWER_TOP_SPEF) : ""}]
+  set tile_spef [expr {[info exists ::env(POWER_TILE_SPEF)] ? $::env(POWER_TILE_SPEF) : ""}]
+  set corner [expr {[info exists ::env(POWER_CORNER)] ? $::env(POWER_CORNER) : "typ"}]
+  file delete -force $out/$run.power
+
+  # Inputs
+  need_file $top_netlist "top netlist"
+  need_file $tile_netlist "tile netlist"
+  need_file $activity "activity of the $run run"
+  need_file $activity.window "window of the $run run"
+  if {$top_spef ne ""} {
+    need_file $top_spef "top parasitics"
+  }
+  if {$tile_spef ne ""} {
+    need_file $tile_spef "tile parasitics"
+  }
+
+  # Libraries
+  set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+  set corner_name(typ) typ_1p20V_25C
+  set corner_name(slow) slow_1p08V_125C
+  set corner_name(fast) fast_1p32V_m40C
+  set sram_corner_name(typ) typ_1p20V_25C
+  set sram_corner_name(slow) slow_1p08V_125C
+  set sram_corner_name(fast) fast_1p32V_m55C
+  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_name($corner).lib
+  foreach sram {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
+    read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_corner_name($corner).lib
+  }
+
+  # Netlists and parasitics
+  read_verilog $tile_netlist
+  read_verilog $top_netlist
+  link_design thc_top
+  set tiles [get_cells -filter "ref_name == thc_tile" *]
+  if {[llength $tiles] != 4} {
+    fail "[llength $tiles] thc_tile instances in $top_netlist, expected 4"
+  }
+
+  # The flow's antenna diodes are in the tile's parasitics but not in its netlist, which would
+  # give a warning for every net that they touch.
+  suppress_msg 1648 1650
+  if {$tile_spef ne ""} {
+    foreach tile $tiles {
+      read_spef -path [get_full_name $tile] $tile_spef
+    }
+  }
+  if {$top_spef ne ""} {
+    read_spef $top_spef
+  }
+  report_parasitic_annotation
+
+  # Clocks, as in the functional constraints
+  create_clock -name clk -period 7.272 [get_ports clk]
+  create_clock -name hclk -period 20.0 [get_ports hclk]
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+  # Activity
+  set channel [open $activity.window]
+  lassign [split [string trim [read $channel]]] window_run from_ns to_ns
+  close $channel
+  set window_ns [expr {$to_ns - $from_ns}]
+  if {$window_run ne $run} {
+    puts "note: the $run activity was captured from the $window_run run"
+  }
+
+  switch $activity_kind {
+    gate {
+      annotate_gates $activity
+    }
+    rtl {
+      annotate_rtl $activity
+    }
+    default {
+      fail "unknown activity kind $activity_kind"
+    }
+  }
+
+  # Annotation
+  # Gate-level activity must cover most pins. RTL activity cannot reach the unnamed combinational
+  # nets, so there most register outputs must be covered instead.
+  sta::redirect_string_begin
+  report_activity_annotation
+  set annotation [sta::redirect_string_end]
+  set annotated 0
+  set unannotated 0
+  foreach {source count} [string map {"\n" " "} $annotation] {
+    if {$source eq "unannotated"} {
+      set unannotated $count
+    } elseif {[string is integer -strict $count]} {
+      incr annotated $count
+    }
+  }
+  puts "annotation: [string map {"\n" ", "} [string trim $annotation]]"
+  set annotated_pct [expr {100.0 * $annotated / max(1, $annotated + $unannotated)}]
+  set coverage [format "%.1f%% of pins" $annotated_pct]
+  set covered $annotated_pct
+  if {$activity_kind eq "rtl"} {
+    set registers [get_cells -hierarchical -filter "ref_name =~ sg13g2_*df*"]
+    set hits 0
+    foreach register $registers {
+      foreach pin [get_pins -of_objects $register -filter "direction == output"] {
+        if {[info exists annotated_pin([get_full_name $pin])]} {
+          incr hits
+          break
+        }
+      }
+    }
+    set covered [expr {100.0 * $hits / max(1, [llength $registers])}]
+    set coverage [format "%.1f%% of pins, %d of %d registers (%.1f%%)" $annotated_pct $hits [llength $registers] $covered]
+  }
+  puts "annotated: $coverage"
+  if {$covered < 50.0} {
+    fail "$run: activity annotates only $coverage"
+  }
+
+  # Power by group
+  set scene [sta::cmd_scene]
+  set power [sta::design_power $scene]
+  set group_total [dict create]
+  foreach group {total sequential combinational clock macros pad} index {0 1 2 3 4 5} {
+    dict set group_total $group [lindex $power [expr {4 * $index + 3}]]
+  }
+  report_power
+  set cells [expr {[dict get $group_total total] - [dict get $group_total macros]}]
+
+  # Macros, one by one
+  puts "macros (not part of the standard-cell figure):"
+  foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
+    set figures [sta::instance_power $macro $scene]
+    puts [format "  %-28s %s" [get_full_name $macro] [watts [lindex $figures 3]]]
+  }
+
+  # Standard cells by partition
+  set leaf_power {}
+  foreach cell [get_cells -hierarchical -filter "is_hierarchical == 0" *] {
+    if {[string match RM_IHPSG13_* [get_property $cell ref_name]]} {
+      continue
+    }
+    lappend leaf_power [list [lindex [sta::instance_power $cell $scene] 3] [get_full_name $cell] [get_property $cell ref_name]]
+  }
+  puts "standard cells by partition:"
+  set tile_sum 0.0
+  foreach tile $tiles {
+    set name [get_full_name $tile]
+    set sum 0.0
+    foreach entry $leaf_power {
+      if {[string match $name/* [lindex $entry 1]]} {
+        set sum [expr {$sum + [lindex $entry 0]}]
+      }
+    }
+    set tile_sum [expr {$tile_sum + $sum}]
+    puts [format "  %-10s %s" $name [watts $sum]]
+  }
+  puts [format "  %-10s %s" top [watts [expr {$cells - $tile_sum}]]]
+
+  puts "highest standard cells:"
+  foreach entry [lrange [lsort -real -decreasing -index 0 $leaf_power] 0 19] {
+    lassign $entry value name ref
+    puts [format "  %-60s %-18s %s" $name $ref [watts $value]]
+  }
+
+  # Clock gates and the registers behind them
+  # A gate's branch is followed through buffers and inverters to the registers that it clocks.
+  # The gated clock is given as an average frequency, so 137.5 MHz is a gate that never closes.
+  puts "clock gates by branch power (gate with its buffers and the registers it clocks):"
+  set branches {}
+  set unit_registers [dict create]
+  set unit_power [dict create]
+  foreach gate [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp*"] {
+    set output [get_pins -of_objects $gate -filter "direction == output"]
+    set density [lindex [get_property $output activity] 0]
+    set sum [lindex [sta::instance_power $gate $scene] 3]
+    set registers 0
+    set nets [get_nets -quiet -of_objects $output]
+    while {[llength $nets] > 0} {
+      set next {}
+      foreach load [get_pins -quiet -of_objects $nets -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        if {[get_property $cell is_hierarchical]} {
+          continue
+        }
+        set sum [expr {$sum + [lindex [sta::instance_power $cell $scene] 3]}]
+        if {[regexp {^sg13g2_(buf|inv)_} [get_property $cell ref_name]]} {
+          # The tree's dummy loads (clkload*) leave their outputs open, which gives a NULL net.
+          set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+          if {$net ne "NULL"} {
+            lappend next {*}$net
+          }
+        } else {
+          incr registers
+        }
+      }
+      set nets $next
+    }
+    lappend branches [list $sum [get_full_name $gate] $registers [expr {$density / 2e6}]]
+  }
+  foreach branch [lrange [lsort -real -decreasing -index 0 $branches] 0 24] {
+    lassign $branch sum name registers frequency
+    puts [format "  %-60s %5d loads %10s %7.2f MHz" $name $registers [watts $sum] $frequency]
+  }
+
+  # The same branches by unit, with the four tiles and the generated copies added up
+  puts "gated branches by unit:"
+  set branch_total 0.0
+  foreach branch $branches {
+    lassign $branch sum name registers
+    regsub {^u_tile[0-9]+/} $name {u_tile*/} unit
+    regsub -all {\[[0-9]+\]} $unit {[*]} unit
+    regsub {\.u_gate_[^/]*$} $unit {} unit
+    regsub {(^|/)u_gate_[^/]*$} $unit {} unit
+    regexp {^((u_tile\*/)?(g_[^.]*\.)?[^.]+)} $unit -> unit
+    if {$unit eq ""} {
+      set unit thc_top
+    }
+    if {![dict exists $unit_power $unit]} {
+      dict set unit_power $unit 0.0
+    }
+    dict incr unit_registers $unit $registers
+    dict set unit_power $unit [expr {[dict get $unit_power $unit] + $sum}]
+    set branch_total [expr {$branch_total + $sum}]
+  }
+  foreach {unit sum} [lsort -stride 2 -index 1 -real -decreasing $unit_power] {
+    puts [format "  %-40s %6d registers %10s" $unit [dict get $unit_registers $unit] [watts $sum]]
+  }
+  puts [format "  %-40s %17s %10s" "logic, clock trunk, ungated registers" "" [watts [expr {$cells - $branch_total}]]]
+
+  set estimate [expr {$activity_kind eq "rtl" || $top_spef eq "" || $tile_spef eq ""}]
+  set basis "$corner corner, $activity_kind activity, top [file tail $top_netlist]"
+  append basis [expr {$top_spef eq "" ? " without parasitics" : " with [file tail $top_spef]"}]
+  append basis ", tile [file tail $tile_netlist]"
+  append basis [expr {$tile_spef eq "" ? " without parasitics" : " with [file tail $tile_spef]"}]
+  if {[info exists ::env(POWER_ORIGIN)]} {
+    append basis ", copied from $::env(POWER_ORIGIN)"
+  }
+
+  set channel [open $out/$run.power w]
+  puts $channel [dict create run $run cells $cells \
+    sequential [dict get $group_total sequential] combinational [dict get $group_total combinational] \
+    clock [dict get $group_total clock] macros [dict get $group_total macros] \
+    annotated $coverage activity "[file tail $activity] $from_ns-$to_ns ns" \
+    basis $basis estimate $estimate]
+  close $channel
+  puts "$run: standard cells [watts $cells], macros [watts [dict get $group_total macros]], annotated $coverage"
+} message]} {
+  fail "$::env(POWER_RUN): $message"
+}

@@ -1,0 +1,20 @@
+// Clock gate model for gate-level simulation, which read_liberty leaves out
+
+module sg13g2_slgcp_1 (
+  output GCLK,
+  input  GATE,
+  input  CLK,
+  input  SCE
+);
+
+  reg enable_latch;
+
+  always @* begin
+    if (!CLK) begin
+      enable_latch = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
