@@ -118,15 +118,17 @@ module thc_deposit (
   logic        shifted_clk;
   logic        energy_clk;
   logic [23:0] area;
+  logic [7:0]  dose;
+  logic [27:0] product_low;
+  logic [27:0] product_high;
   logic [31:0] product;
   logic [32:0] shifted;
   logic [15:0] shot_energy;
   logic [71:0] shot_1;
-  logic [71:0] shot_2;
   logic [32:0] rounded;
 
   assign shot_1 = entry_data[shot_entry];
-  assign shot_2 = entry_data[stage1_entry];
+  assign product = 32'(product_low) + (32'(product_high) << 4);
   assign rounded = shifted + 33'd1;
 
   thc_clock_gate u_gate_product (
@@ -136,12 +138,15 @@ module thc_deposit (
     .gated_clk(product_clk)
   );
 
+  // The dose is copied with the area so that the product takes no operand from the entries.
   always_ff @(posedge product_clk) begin
     if (shot_valid) begin
       area <= shot_1[51:40] * shot_1[63:52];
+      dose <= shot_1[71:64];
     end
     if (stage1_valid) begin
-      product <= area * shot_2[71:64];
+      product_low <= area * dose[3:0];
+      product_high <= area * dose[7:4];
     end
   end
 
@@ -249,13 +254,37 @@ module thc_deposit (
     word_select[add_word] = 1'b1;
   end
 
+  // A bank is cleared in the cycle after clear, which is still before any deposit into it can
+  // set a flop. The register keeps the wide clear fan-out and the clock gate enables off the
+  // path from the step boundary.
+  logic clear_clk;
+  logic clearing;
+  logic clearing_bank;
+
+  thc_clock_gate u_gate_clear (
+    .clk(clk),
+    .enable(clear | clearing),
+    .scan_en(scan_en),
+    .gated_clk(clear_clk)
+  );
+
+  always_ff @(posedge clear_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clearing <= 1'b0;
+      clearing_bank <= 1'b0;
+    end else begin
+      clearing <= clear;
+      clearing_bank <= clear_bank;
+    end
+  end
+
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic valid_clk;
     logic pending_clk;
     logic bank_clear;
     logic bank_set;
 
-    assign bank_clear = clear & (clear_bank == b);
+    assign bank_clear = clearing & (clearing_bank == b);
     assign bank_set = add_valid & (add_bank == b);
 
     thc_clock_gate u_gate_valid (

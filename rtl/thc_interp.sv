@@ -3,7 +3,8 @@
 // one cycle after acceptance and row i0+1 in the next cycle. We interpolate along x first,
 // R = 2^15 d0 + fx (d1 - d0) for each row, and then along y, 2^15 R0 + fy (R1 - R0), which is
 // exactly the weighted sum with the 16-bit factors 2^15 - f and f but needs only 15-bit
-// multipliers. The shot word waits in a four-entry ring until its correction is ready.
+// multipliers. The shot word waits in a four-entry ring until stage 8, and then in one register
+// until its correction is ready.
 module thc_interp (
   input  logic        clk,
   input  logic        rst_n,
@@ -28,10 +29,11 @@ module thc_interp (
 );
 
   localparam int FRACTION = thc_pkg::CELL_SHIFT;
+  localparam logic signed [39:0] HALF = 40'sd1 <<< 31;
 
   // Stage flags
   logic       flags_clk;
-  logic [8:1] stage_valid;
+  logic [9:1] stage_valid;
   logic [3:0][71:0] ring;
   logic [1:0] ring_write;
   logic [1:0] ring_middle;
@@ -49,7 +51,7 @@ module thc_interp (
     if (!rst_n) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[7:1], shot_valid};
+      stage_valid <= {stage_valid[8:1], shot_valid};
     end
   end
 
@@ -169,10 +171,11 @@ module thc_interp (
     buffer_3 <= buffer_2;
   end
 
-  // Stages 4 to 8 keep the multiplier operands in registers. Per axis, one multiplier takes
-  // fx times the slope of row i0 (B) in stage 5 and of the difference of slopes (D) in
-  // stage 6, and another takes fy times R1 - R0 in two halves in stages 7 and 8. Shots are
-  // at least two cycles apart, so each multiplier serves one shot in two consecutive cycles.
+  // Stages 4 to 9 keep the multiplier operands in registers. Per axis, fx B and then fx D are
+  // each formed as two partial products in stages 5 and 6 and added a cycle later, which gives
+  // R0 in stage 6 and R1 - R0 in stage 7. fy (R1 - R0) is formed as three partial products in
+  // stage 8 and summed in stage 9. Shots are at least two cycles apart, so the partial product
+  // registers of the x step serve one shot in two consecutive cycles.
   logic        stage4_clk;
   logic        operand_clk;
   logic [31:0] word00;
@@ -243,71 +246,82 @@ module thc_interp (
     end
   end
 
-  // Along x: R0 = fx B + 2^15 A in stage 5, R1 - R0 = fx D + 2^15 C in stage 6
-  logic        stage5_clk;
+  // Partial products along x: fx B with A in stage 5, fx D with C in stage 6
+  logic        partial_clk;
+  logic signed [17:0] partial_low_x;
+  logic signed [17:0] partial_low_y;
+  logic signed [16:0] partial_high_x;
+  logic signed [16:0] partial_high_y;
+  logic signed [8:0]  base_x;
+  logic signed [8:0]  base_y;
+
+  thc_clock_gate u_gate_partial (
+    .clk(clk),
+    .enable(stage_valid[4] | stage_valid[5]),
+    .scan_en(scan_en),
+    .gated_clk(partial_clk)
+  );
+
+  always_ff @(posedge partial_clk) begin
+    partial_low_x <= $signed({1'b0, fraction_x_4[7:0]}) * factor_x;
+    partial_low_y <= $signed({1'b0, fraction_x_4[7:0]}) * factor_y;
+    partial_high_x <= $signed({1'b0, fraction_x_4[14:8]}) * factor_x;
+    partial_high_y <= $signed({1'b0, fraction_x_4[14:8]}) * factor_y;
+    base_x <= offset_x;
+    base_y <= offset_y;
+  end
+
+  // Along x: R0 = fx B + 2^15 A in stage 6, R1 - R0 = fx D + 2^15 C in stage 7
+  logic        stage6_clk;
+  logic        stage7_clk;
   logic signed [24:0] along_x;
   logic signed [24:0] along_y;
-  logic signed [23:0] row0_x_5;
-  logic signed [23:0] row0_y_5;
+  logic signed [23:0] row0_x_6;
+  logic signed [23:0] row0_y_6;
+  logic [14:0] fraction_y_6;
+  logic signed [24:0] span_x_7;
+  logic signed [24:0] span_y_7;
+  logic signed [23:0] row0_x_7;
+  logic signed [23:0] row0_y_7;
 
-  assign along_x = $signed({1'b0, fraction_x_4}) * factor_x + (25'(offset_x) <<< FRACTION);
-  assign along_y = $signed({1'b0, fraction_x_4}) * factor_y + (25'(offset_y) <<< FRACTION);
+  assign along_x = 25'(partial_low_x) + (25'(partial_high_x) <<< 8) + (25'(base_x) <<< FRACTION);
+  assign along_y = 25'(partial_low_y) + (25'(partial_high_y) <<< 8) + (25'(base_y) <<< FRACTION);
 
-  thc_clock_gate u_gate_stage5 (
+  thc_clock_gate u_gate_stage6 (
     .clk(clk),
-    .enable(stage_valid[4]),
+    .enable(stage_valid[5]),
     .scan_en(scan_en),
-    .gated_clk(stage5_clk)
+    .gated_clk(stage6_clk)
   );
 
-  always_ff @(posedge stage5_clk) begin
-    row0_x_5 <= along_x[23:0];
-    row0_y_5 <= along_y[23:0];
+  always_ff @(posedge stage6_clk) begin
+    row0_x_6 <= along_x[23:0];
+    row0_y_6 <= along_y[23:0];
+    fraction_y_6 <= fraction_y_4;
   end
 
-  // Along y: sum = 2^15 R0 + fy (R1 - R0) + 2^31, with the low byte of fy in stage 7 and the
-  // high bits in stage 8. The partial sum of stage 7 is kept divided by 2^8, which is exact for
-  // the rounding bits because the high product adds nothing below 2^8.
-  logic        span_clk;
-  logic signed [24:0] span_x;
-  logic signed [24:0] span_y;
-  logic [7:0]  part;
-  logic [6:0]  fraction_high;
-  logic signed [39:0] addend_x;
-  logic signed [39:0] addend_y;
-  logic signed [39:0] total_x;
-  logic signed [39:0] total_y;
-
-  assign total_x = $signed({1'b0, part}) * span_x + addend_x;
-  assign total_y = $signed({1'b0, part}) * span_y + addend_y;
-
-  thc_clock_gate u_gate_span (
+  thc_clock_gate u_gate_stage7 (
     .clk(clk),
-    .enable(stage_valid[5] | stage_valid[6]),
+    .enable(stage_valid[6]),
     .scan_en(scan_en),
-    .gated_clk(span_clk)
+    .gated_clk(stage7_clk)
   );
 
-  always_ff @(posedge span_clk) begin
-    if (stage_valid[5]) begin
-      span_x <= along_x;
-      span_y <= along_y;
-      part <= fraction_y_4[7:0];
-      fraction_high <= fraction_y_4[14:8];
-      addend_x <= (40'(row0_x_5) + 40'sd65536) <<< FRACTION;
-      addend_y <= (40'(row0_y_5) + 40'sd65536) <<< FRACTION;
-    end else begin
-      part <= {1'b0, fraction_high};
-      addend_x <= total_x >>> 8;
-      addend_y <= total_y >>> 8;
-    end
+  always_ff @(posedge stage7_clk) begin
+    span_x_7 <= along_x;
+    span_y_7 <= along_y;
+    row0_x_7 <= row0_x_6;
+    row0_y_7 <= row0_y_6;
   end
 
-  // Stage 8: bits 39 to 32 of the sum
+  // Along y: fy (R1 - R0) as three partial products, five bits of fy each
   logic        stage8_clk;
-  logic signed [7:0] delta_x_8;
-  logic signed [7:0] delta_y_8;
-  logic [39:0] position_8;
+  logic signed [29:0] low_x_8;
+  logic signed [29:0] low_y_8;
+  logic signed [29:0] middle_x_8;
+  logic signed [29:0] middle_y_8;
+  logic signed [29:0] high_x_8;
+  logic signed [29:0] high_y_8;
 
   thc_clock_gate u_gate_stage8 (
     .clk(clk),
@@ -317,9 +331,40 @@ module thc_interp (
   );
 
   always_ff @(posedge stage8_clk) begin
-    delta_x_8 <= total_x[31:24];
-    delta_y_8 <= total_y[31:24];
-    position_8 <= ring[ring_read][39:0];
+    low_x_8 <= $signed({1'b0, fraction_y_6[4:0]}) * span_x_7;
+    low_y_8 <= $signed({1'b0, fraction_y_6[4:0]}) * span_y_7;
+    middle_x_8 <= $signed({1'b0, fraction_y_6[9:5]}) * span_x_7;
+    middle_y_8 <= $signed({1'b0, fraction_y_6[9:5]}) * span_y_7;
+    high_x_8 <= $signed({1'b0, fraction_y_6[14:10]}) * span_x_7;
+    high_y_8 <= $signed({1'b0, fraction_y_6[14:10]}) * span_y_7;
+  end
+
+  // Stage 9: bits 39 to 32 of 2^15 R0 + fy (R1 - R0) + 2^31
+  logic        stage9_clk;
+  logic signed [39:0] total_x;
+  logic signed [39:0] total_y;
+  logic signed [7:0]  delta_x_9;
+  logic signed [7:0]  delta_y_9;
+  logic [71:0] waiting;
+
+  assign total_x = (40'(row0_x_7) <<< FRACTION) + 40'(low_x_8) + (40'(middle_x_8) <<< 5)
+                   + (40'(high_x_8) <<< 10) + HALF;
+  assign total_y = (40'(row0_y_7) <<< FRACTION) + 40'(low_y_8) + (40'(middle_y_8) <<< 5)
+                   + (40'(high_y_8) <<< 10) + HALF;
+
+  thc_clock_gate u_gate_stage9 (
+    .clk(clk),
+    .enable(stage_valid[8]),
+    .scan_en(scan_en),
+    .gated_clk(stage9_clk)
+  );
+
+  // The shot accepted four after this one overwrites its ring entry at the end of stage 8,
+  // so the word is copied out here.
+  always_ff @(posedge stage9_clk) begin
+    delta_x_9 <= total_x[39:32];
+    delta_y_9 <= total_y[39:32];
+    waiting <= ring[ring_read];
   end
 
   // Shot ring
@@ -366,15 +411,13 @@ module thc_interp (
   end
 
   // Add, round and saturate
-  logic [71:0] waiting;
   logic signed [21:0] moved_x;
   logic signed [21:0] moved_y;
   logic [19:0] corrected_x;
   logic [19:0] corrected_y;
 
-  assign waiting = ring[ring_read];
-  assign moved_x = $signed({2'b00, position_8[19:0]}) + 22'(delta_x_8);
-  assign moved_y = $signed({2'b00, position_8[39:20]}) + 22'(delta_y_8);
+  assign moved_x = $signed({2'b00, waiting[19:0]}) + 22'(delta_x_9);
+  assign moved_y = $signed({2'b00, waiting[39:20]}) + 22'(delta_y_9);
 
   always_comb begin
     if (moved_x[21]) begin
@@ -393,7 +436,7 @@ module thc_interp (
     end
   end
 
-  assign corrected_valid = stage_valid[8];
+  assign corrected_valid = stage_valid[9];
   assign corrected_data = {waiting[71:40], corrected_y, corrected_x};
 
 endmodule

@@ -32,3 +32,8 @@ lib = { slow = "build/thc_tile/results/thc_tile_slow.lib", fast = "build/thc_til
 name = ["hresetn"]
 modes = ["func"]
 input_ns = [0.0, 11.0]
+
+# Power over the bench's steady window, after both resets and the first step start
+[power]
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
