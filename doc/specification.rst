@@ -258,14 +258,15 @@ Shot
      - 1
    * - two reads of the active displacement buffer, captured at the macros
      - 2 to 4
-   * - bilinear weights and sums
-     - 5 to 8
+   * - bilinear weights and sums, as registered partial products
+     - 5 to 9
    * - add, round, saturate
-     - 9
+     - 10
    * - output register, then the register at the south edge
-     - 10 to 11
+     - 11 to 12
 
-The latency from acceptance to shot_out_valid is constant and at most 12 cycles. The input
+The latency from acceptance to shot_out_valid is constant at 12 cycles, the most that the
+formatter allows. The input
 takes one shot every two cycles: shot_in_ready is never high in two consecutive cycles. A shot
 uses the displacement buffer that is active in the cycle it is accepted, and its energy goes to
 the bank that accumulates in that cycle. The sweep writes a displacement buffer only from about
