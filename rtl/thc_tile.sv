@@ -138,6 +138,7 @@ module thc_tile
 
   thc_tile_window u_window (
     .clk(clk),
+    .rst_n(rst_n),
     .scan_en(scan_en),
     .feed_in_valid(feed_in_valid),
     .feed_in_r(feed_in_r),
@@ -217,6 +218,7 @@ module thc_tile
   // Output
   thc_tile_output u_output (
     .clk(clk),
+    .rst_n(rst_n),
     .scan_en(scan_en),
     .result_valid(result_valid),
     .result_live(stage_live[4]),

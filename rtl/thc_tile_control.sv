@@ -63,37 +63,70 @@ module thc_tile_control
   assign input_start = input_valid & input_first;
 
   // Valid flags along the line and the pipeline
-  logic                control_clk;
+  // The flags move in three banks, and each bank stays unclocked while a shift would not
+  // change it. The valid chain is steady when it is all set or all clear, and the first and
+  // live flags are steady when they are clear and nothing new enters.
+  logic                valid_clk;
+  logic                first_clk;
+  logic                live_clk;
   logic [CENTRE:1]     line_valid;
   logic [WINDOW-1:1]   line_first;
   logic [4:1]          stage_valid;
   logic                centre_valid;
-  logic                busy;
+  logic                valid_full;
+  logic                valid_empty;
 
   assign centre_valid = line_valid[CENTRE];
-  assign busy = input_valid | (|line_valid) | (|stage_valid) | feed_out_valid;
+  assign valid_full = &{input_valid, line_valid, stage_valid, feed_out_valid};
+  assign valid_empty = ~|{input_valid, line_valid, stage_valid, feed_out_valid};
 
-  thc_clock_gate u_gate_control (
+  thc_clock_gate u_gate_valid (
     .clk(clk),
-    .enable(busy),
+    .enable(~valid_full & ~valid_empty),
     .scan_en(scan_en),
-    .gated_clk(control_clk)
+    .gated_clk(valid_clk)
   );
 
-  always_ff @(posedge control_clk or negedge rst_n) begin
+  thc_clock_gate u_gate_first (
+    .clk(clk),
+    .enable(input_start | (|line_first)),
+    .scan_en(scan_en),
+    .gated_clk(first_clk)
+  );
+
+  thc_clock_gate u_gate_live (
+    .clk(clk),
+    .enable(window_load | gain_load | (|stage_live) | coef_load),
+    .scan_en(scan_en),
+    .gated_clk(live_clk)
+  );
+
+  always_ff @(posedge valid_clk or negedge rst_n) begin
     if (!rst_n) begin
       line_valid <= '0;
-      line_first <= '0;
       stage_valid <= '0;
-      stage_live <= '0;
       feed_out_valid <= 1'b0;
-      coef_load <= 1'b0;
     end else begin
       line_valid <= {line_valid[CENTRE-1:1], input_valid};
-      line_first <= {line_first[WINDOW-2:1], input_start};
       stage_valid <= {stage_valid[3:1], centre_valid};
-      stage_live <= {stage_live[3:1], window_load};
       feed_out_valid <= stage_valid[4];
+    end
+  end
+
+  always_ff @(posedge first_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_first <= '0;
+    end else begin
+      line_first <= {line_first[WINDOW-2:1], input_start};
+    end
+  end
+
+  always_ff @(posedge live_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_live <= '0;
+      coef_load <= 1'b0;
+    end else begin
+      stage_live <= {stage_live[3:1], window_load};
       coef_load <= gain_load;
     end
   end

@@ -3,6 +3,7 @@ module thc_tile_output
   import thc_pkg::*;
 (
   input  logic                 clk,
+  input  logic                 rst_n,
   input  logic                 scan_en,
 
   input  logic                 result_valid,
@@ -32,12 +33,14 @@ module thc_tile_output
 
   // Pin registers
   // The arithmetic holds the last live node while a zero window passes, so we force the
-  // result of a zero window here.
+  // result of a zero window here. A flag is set while the registers hold such a forced zero,
+  // and the next zero window then leaves them unclocked.
   logic output_clk;
+  logic output_zero;
 
   thc_clock_gate u_gate_output (
     .clk(clk),
-    .enable(result_valid),
+    .enable(result_valid & (result_live | ~output_zero)),
     .scan_en(scan_en),
     .gated_clk(output_clk)
   );
@@ -48,6 +51,14 @@ module thc_tile_output
     feed_out_dx <= result_live ? dx : '0;
     feed_out_dy <= result_live ? dy : '0;
     feed_out_changed <= result_live & changed;
+  end
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      output_zero <= 1'b0;
+    end else begin
+      output_zero <= ~result_live;
+    end
   end
 
 endmodule

@@ -5,11 +5,13 @@
 // neighbour at position 1 and its west neighbour at 17, and we register the neighbour sums
 // and the substrate gradients as it moves on to the centre at position 10. Rows 0 and 7 take
 // their outer neighbour from the halo registers, and the first and last columns read zero.
-// The sums are loaded only for a window that is not all zero.
+// The sums are loaded only for a window that is not all zero, and the line and the pin
+// registers hold while they contain only zeros and zeros keep arriving.
 module thc_tile_window
   import thc_pkg::*;
 (
   input  logic                  clk,
+  input  logic                  rst_n,
   input  logic                  scan_en,
 
   input  logic                  feed_in_valid,
@@ -58,38 +60,114 @@ module thc_tile_window
   logic [CENTRE:1][TEMP_BITS-1:0]   line_energy;
 
   // Pin registers, position 0 of the line
+  // Each bank has a flag that is set while it holds zero, and a zero node arriving at a zero
+  // bank leaves its clock off. The flags reset clear because the banks have no reset.
   logic                 input_clk;
+  logic                 input_energy_clk;
   logic [TEMP_BITS-1:0] input_r;
   logic [TEMP_BITS-1:0] input_s;
   logic [TEMP_BITS-1:0] input_energy;
+  logic                 input_zero;
+  logic                 input_energy_zero;
+  logic                 feed_in_nonzero;
+  logic                 feed_in_energy_nonzero;
+
+  assign feed_in_nonzero = |{feed_in_r, feed_in_s};
+  assign feed_in_energy_nonzero = |feed_in_energy;
 
   thc_clock_gate u_gate_input (
     .clk(clk),
-    .enable(feed_in_valid),
+    .enable(feed_in_valid & (feed_in_nonzero | ~input_zero)),
     .scan_en(scan_en),
     .gated_clk(input_clk)
+  );
+
+  thc_clock_gate u_gate_input_energy (
+    .clk(clk),
+    .enable(feed_in_valid & (feed_in_energy_nonzero | ~input_energy_zero)),
+    .scan_en(scan_en),
+    .gated_clk(input_energy_clk)
   );
 
   always_ff @(posedge input_clk) begin
     input_r <= feed_in_r;
     input_s <= feed_in_s;
+  end
+
+  always_ff @(posedge input_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_zero <= 1'b0;
+    end else begin
+      input_zero <= ~feed_in_nonzero;
+    end
+  end
+
+  always_ff @(posedge input_energy_clk) begin
     input_energy <= feed_in_energy;
   end
 
+  always_ff @(posedge input_energy_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_energy_zero <= 1'b0;
+    end else begin
+      input_energy_zero <= ~feed_in_energy_nonzero;
+    end
+  end
+
   // Delay line
-  logic line_clk;
+  // Each line counts the zero nodes that entered it in a row. Once the count covers the
+  // line, the line holds only zeros and its clock stays off while zeros keep coming, so the
+  // count never passes the line length. The counts reset to zero because the line does not.
+  localparam int ZERO_BITS = $clog2(LENGTH);
+  localparam int ZERO_ENERGY_BITS = $clog2(CENTRE + 1);
+
+  logic                        line_clk;
+  logic                        line_energy_clk;
+  logic [ZERO_BITS-1:0]        zero_count;
+  logic [ZERO_ENERGY_BITS-1:0] zero_count_energy;
+  logic                        line_zero;
+  logic                        line_energy_zero;
+
+  assign line_zero = zero_count == ZERO_BITS'(LENGTH - 1);
+  assign line_energy_zero = zero_count_energy == ZERO_ENERGY_BITS'(CENTRE);
 
   thc_clock_gate u_gate_line (
     .clk(clk),
-    .enable(line_shift),
+    .enable(line_shift & ~(line_zero & input_zero)),
     .scan_en(scan_en),
     .gated_clk(line_clk)
+  );
+
+  thc_clock_gate u_gate_line_energy (
+    .clk(clk),
+    .enable(line_shift & ~(line_energy_zero & input_energy_zero)),
+    .scan_en(scan_en),
+    .gated_clk(line_energy_clk)
   );
 
   always_ff @(posedge line_clk) begin
     line_r <= {line_r[LENGTH-2:1], input_r};
     line_s <= {line_s[LENGTH-2:1], input_s};
+  end
+
+  always_ff @(posedge line_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      zero_count <= '0;
+    end else begin
+      zero_count <= input_zero ? zero_count + 1'b1 : '0;
+    end
+  end
+
+  always_ff @(posedge line_energy_clk) begin
     line_energy <= {line_energy[CENTRE-1:1], input_energy};
+  end
+
+  always_ff @(posedge line_energy_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      zero_count_energy <= '0;
+    end else begin
+      zero_count_energy <= input_energy_zero ? zero_count_energy + 1'b1 : '0;
+    end
   end
 
   // Halo out, rows 0 and 7 from the pin register
