@@ -117,6 +117,116 @@ source $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Early branches padded
+# The tree builder balances the clock gates and the tile clk pins as sinks of one macro tree,
+# without the delay below them, so whole branches arrive up to 0.8 ns apart across the die. Each
+# gate or tile whose registers are early by more than the tolerance gets buffers in front of its
+# clock pin, one a round, until it lies within the tolerance of the latest top register. A tile
+# counts with the insertion delay of its Liberty view, which is given for the slow corner, so
+# only the late arrivals are compared.
+proc downstream_flops {net} {
+  set flops {}
+  if {$net eq "NULL"} {
+    return $flops
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      lappend flops {*}[downstream_flops [[$inst findITerm X] getNet]]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_*df* $master]} {
+      lappend flops [$inst getName]/CLK
+    }
+  }
+  return $flops
+}
+
+proc arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+proc on_clk {pin} {
+  return [expr {[lsearch [lmap clock [get_property [get_pins $pin] clocks] {get_name $clock}] clk] >= 0}]
+}
+
+# Branches on clk
+set branches {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_*lgcp* $master] && [on_clk [$inst getName]/CLK]} {
+    set flops [downstream_flops [[$inst findITerm GCLK] getNet]]
+    if {[llength $flops] > 0} {
+      lappend branches [list [$inst getName]/CLK $flops]
+    }
+  } elseif {$master eq "thc_tile"} {
+    lappend branches [list [$inst getName]/clk {}]
+  }
+}
+
+set clk_flops {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[on_clk [get_full_name $pin]] && [string match sg13g2_*df* [get_full_name [[$pin instance] liberty_cell]]]} {
+    lappend clk_flops $pin
+  }
+}
+
+# Tile insertion delay
+set channel [open $::env(TILE_VIEWS)/thc_tile_slow.lib]
+set view [read $channel]
+close $channel
+foreach type {min max} {
+  set pattern [string cat $type {_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}]
+  if {![regexp $pattern $view -> insertion($type)]} {
+    utl::error FLW 921 "No ${type}_clock_tree_path in the slow view of thc_tile."
+  }
+}
+
+# Padding rounds
+# A branch within one buffer step of the latest register is left alone, so that no branch is
+# pushed past it.
+set tolerance 0.2
+set step 0.1
+set padded 0
+for {set round 0} {$round < 20} {incr round} {
+  set latest [tcl::mathfunc::max {*}[lmap pin $clk_flops {get_property $pin arrival_max_rise}]]
+  set inserted 0
+  foreach branch $branches {
+    lassign $branch clock_pin flops
+    if {[llength $flops] > 0} {
+      set arrivals [lmap flop $flops {arrival $flop}]
+      set early [tcl::mathfunc::min {*}$arrivals]
+      set late [tcl::mathfunc::max {*}$arrivals]
+    } else {
+      set early [expr {[arrival $clock_pin] + $insertion(min)}]
+      set late [expr {[arrival $clock_pin] + $insertion(max)}]
+    }
+    if {$early > $latest - $tolerance || $late > $latest - $step} {
+      continue
+    }
+    set sink [$block findITerm $clock_pin]
+    lassign [$sink getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $clock_pin] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clkpad_${padded} -net_name clkpad_${padded}
+    incr padded
+    incr inserted
+  }
+  estimate_parasitics -placement
+  puts [format "Clock padding round %d: latest register %.3f ns, %d buffers" $round $latest $inserted]
+  if {$inserted == 0} {
+    break
+  }
+}
+puts "Clock padding buffers: $padded"
+
+# Long configuration nets
+# Design repair with the margins runs here as well as at global route, so that the nets from the
+# sweep sequencer to the tiles are buffered before timing repair.
+repair_design_helper
+
 # Repair
 repair_timing_helper
 
