@@ -45,6 +45,15 @@ seen at the tile's clk pin, so the tile's port registers and the top's registers
 see nearly the same edge. The SRAM clocks may be taken early, since that helps both the read
 path and the hold at the macro inputs.
 
+The tree builder sees the clock gates and the tile clk pins as plain sinks and does not count
+the delay below them, so whole branches came out up to 0.8 ns apart. After the tree is built
+we therefore judge each clock gate by the flops below it and each tile by its pin arrival plus
+the insertion delay in its Liberty view (1.38 to 1.56 ns at the slow corner), and put a buffer
+in front of every branch that arrives more than 0.2 ns before the latest top register, one
+round at a time. In the run that introduced it (run table, top-skew trial) this brought the
+skew at the tree from 0.84 to 0.28 ns, and to 0.83 ns after global routing, which still misses
+the limit and is listed as open.
+
 hclk tree
 ~~~~~~~~~
 
