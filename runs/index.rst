@@ -4,7 +4,7 @@ Run table
 One line per decisive run. Slack figures are at the slow corner for setup and the worst corner
 for hold, from the flow's own reports unless the record says otherwise. Records: first
 synthesis and the tile count, tile placement and routing, top first placement, top scan,
-clock tree and routing.
+clock tree and routing, top clock skew trial, top after re-pipelining.
 
 .. list-table::
    :header-rows: 1
@@ -63,3 +63,21 @@ clock tree and routing.
      - 0
      - 0
      - 550,625
+   * - top-skew
+     - thc_top
+     - global route
+     - -2.011 (before repair)
+     - 
+     - -0.181
+     - 0
+     - 
+     - 
+   * - top-flow-14
+     - thc_top
+     - placement
+     - -0.14
+     - -0.59
+     - 
+     - 
+     - 
+     - 
