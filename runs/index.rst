@@ -81,3 +81,12 @@ clock tree and routing, top clock skew trial, top after re-pipelining.
      - 
      - 
      - 
+   * - tile-flow-4
+     - thc_tile
+     - GDS
+     - +0.08
+     - 0
+     - 
+     - 0
+     - 
+     - 

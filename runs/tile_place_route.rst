@@ -51,3 +51,8 @@ From ``build/thc_tile/logs/5_1_grt.log``::
 The placement spreads cells towards the north and the halo band in the middle, and leaves the
 south-west corner of the core empty (``img/thc_tile_routed.png``). Routing was clean, so the
 density was left as it is.
+
+``tile-flow-4`` ran the tile RTL with the zero hold on the delay line, pin and output registers
+(``make tile-final tile-abstract``). The zero detect on ``feed_in_*`` feeds clock-gate enables,
+which took most of the margin: the flow's final worst setup slack went from +0.57 to +0.08 ns,
+with TNS 0, and utilization from 57.4% to 57.9%. No sign-off run has been taken on this layout.

@@ -17,20 +17,22 @@ the integration notes and the design review table. Run records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compute clock, slow corner | 137.5 MHz (7.272 ns) | tile routed setup slack +0.346 ns | sign-off of `tile-flow-3` |
-| Hold, fast corner | 0 ns | tile +0.024 ns | sign-off of `tile-flow-3` |
+| Compute clock, tile, slow corner | 137.5 MHz (7.272 ns) | routed setup slack +0.08 ns (flow report) | `tile-flow-4` |
+| Compute clock, top, slow corner | 137.5 MHz | placed WNS -0.14 ns; routed -1.13 ns before the re-pipelining | `top-flow-14`, `top-flow-13` |
+| Hold, fast corner | 0 ns | tile +0.024 ns (sign-off); top -0.10 ns | `tile-flow-3`, `top-flow-13` |
 | Shot rate | one per 2.0 cycles | 2.0 | bench `workload` |
-| Shot latency | 12 cycles at most | 11 | bench, all runs |
+| Shot latency | 12 cycles at most | 12 | bench, all runs |
 | Sweep length | 300 cycles at most | 286 | bench `workload` (SWEEP register) |
-| Tile utilization | 58% | 57.4% routed | `tile-flow-3` |
+| Tile utilization | 58% | 57.9% routed | `tile-flow-4` |
 | Outline | 3.5:1 | 3902.4 x 1115.0 um, 3.50:1 | `top-flow-2` |
 | Channels between tiles | 30 um at most | 29.76 um | `top-flow-2` |
-| Top global-route overflow | 0 | 0 | `top-flow-2` |
-| Top setup at placement | within 5% of the period | -0.183 ns | `top-flow-2` |
-| Flops behind clock gates | 90% at least | tile 100%, top 99.4% (synthesis) | trial synthesis |
-| Static IR drop | 1% tile, 2% top | tile passes sign-off | sign-off of `tile-flow-3` |
-| Idle / partial power | 15% / 55% of full load | not yet measured | |
-| Skew, compute domain | 0.7 ns | not yet measured flat | |
+| Global-route overflow, router violations | 0 | 0 and 0 at both levels | `tile-flow-3`, `top-flow-13` |
+| Skew, compute domain | 0.7 ns | 0.83 ns at global route | `top-skew` |
+| Flops behind clock gates | 90% at least | 99.8% of the whole design | own check on `top-flow-13` |
+| Static IR drop, tile | 1% | passes sign-off | `tile-flow-3` |
+| Static IR drop, top | 2% | not measured by sign-off yet | |
+| Idle power | 15% of full load at most | 3.4% (estimate) | `power-synth` |
+| Partial-load power | 55% of full load at most | 66.4% (estimate, before the tile's zero hold) | `power-synth` |
 
 The design is not signed off. The open items are listed in `signoff/pending`.
 
