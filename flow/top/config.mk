@@ -84,11 +84,6 @@ export POST_CTS_TCL = $(TOP_HOOKS)/post_cts.tcl
 export TOP_FLOW_SDC = $(SDC_FILE)
 
 # Repair
-# The sweep sequencer's configuration nets cross the die to all four tiles. Their routed load,
-# with the antenna diodes at the tile pins, lies well above the estimate, so repair works to
-# reduced limits.
-export SLEW_MARGIN = 40
-export CAP_MARGIN = 30
 # The SRAM inputs need up to 1.05 ns of hold at the slow corner, so hold buffers are expected
 # there. The margin stays small to keep their count down.
 export HOLD_SLACK_MARGIN = 0.05

@@ -223,8 +223,12 @@ for {set round 0} {$round < 20} {incr round} {
 puts "Clock padding buffers: $padded"
 
 # Long configuration nets
-# Design repair with the margins runs here as well as at global route, so that the nets from the
-# sweep sequencer to the tiles are buffered before timing repair.
+# The sweep sequencer's configuration nets cross the die to all four tiles, and their routed
+# load with the antenna diodes at the tile pins lies well above the estimate. Design repair
+# therefore runs here to reduced limits. The margins are set for this stage only, because at
+# placement the extra buffers pushed strip F past its utilization bound.
+set ::env(SLEW_MARGIN) 40
+set ::env(CAP_MARGIN) 30
 repair_design_helper
 
 # Repair
