@@ -90,3 +90,12 @@ clock tree and routing, top clock skew trial, top after re-pipelining.
      - 0
      - 
      - 
+   * - top-flow-15
+     - thc_top
+     - GDS
+     - +0.001
+     - 0
+     - -0.21
+     - 0
+     - 0
+     - 

@@ -18,8 +18,8 @@ the integration notes and the design review table. Run records are in `runs/`.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Compute clock, tile, slow corner | 137.5 MHz (7.272 ns) | routed setup slack +0.08 ns (flow report) | `tile-flow-4` |
-| Compute clock, top, slow corner | 137.5 MHz | placed WNS -0.14 ns; routed -1.13 ns before the re-pipelining | `top-flow-14`, `top-flow-13` |
-| Hold, fast corner | 0 ns | tile +0.024 ns (sign-off); top -0.10 ns | `tile-flow-3`, `top-flow-13` |
+| Compute clock, top, slow corner | 137.5 MHz | placed WNS -0.14 ns; routed +0.001 ns (flow report) | `top-flow-14`, `top-flow-15` |
+| Hold | 0 ns | tile +0.024 ns (sign-off); top -0.21 ns (flow report) | `tile-flow-3`, `top-flow-15` |
 | Shot rate | one per 2.0 cycles | 2.0 | bench `workload` |
 | Shot latency | 12 cycles at most | 12 | bench, all runs |
 | Sweep length | 300 cycles at most | 286 | bench `workload` (SWEEP register) |
