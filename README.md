@@ -49,7 +49,9 @@ The build writes to `build/`, which may be a link to a cache folder.
 
 It runs the lock, design, bench and mutant checks of `signoff` on both levels, the tile and the
 top through global placement with their placement checks, the floorplan and scan check on both
-placed databases, and `signoff run --early` on both levels. `.ci/run` calls it.
+placed databases, and `signoff run --early` on both levels. `.ci/run` calls it. On a clean
+checkout it takes about 30 minutes on this machine, longer than the 20 aimed at, because the top
+is placed with the views of the routed tile.
 
 ## Building
 
@@ -57,4 +59,5 @@ placed databases, and `signoff run --early` on both levels. `.ci/run` calls it.
 |---|---|
 | `make tile-final` | routed tile and its GDS in `build/thc_tile/results/` |
 | `make tile-abstract` | tile LEF and Liberty at the slow and fast corners |
-| `make top-place` | placed top in `build/thc_top/results/` |
+| `make top-place`, `make top-final` | placed and routed top with its GDS in `build/thc_top/results/` |
+| `make check-flat-timing check-clock-gating check-xprop check-scan-shift check-power` | the project's own checks, each ending in one CHECK line |
