@@ -61,7 +61,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 20,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

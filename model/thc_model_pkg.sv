@@ -246,28 +246,6 @@ package thc_model_pkg;
       return 1;
     endfunction
 
-    function longint heat();
-      longint total;
-      total = 0;
-      foreach (r[i, j]) begin
-        total += longint'(r[i][j]) + longint'(s[i][j]);
-      end
-      return total;
-    endfunction
-
-    function int peak_disp();
-      int peak;
-      int value;
-      peak = 0;
-      foreach (dx_active[i, j]) begin
-        value = int'(dx_active[i][j]);
-        peak = (value > peak) ? value : (-value > peak) ? -value : peak;
-        value = int'(dy_active[i][j]);
-        peak = (value > peak) ? value : (-value > peak) ? -value : peak;
-      end
-      return peak;
-    endfunction
-
     function thc_model copy();
       thc_model twin;
       twin = new();

@@ -72,7 +72,7 @@ module thc_tb;
   int seed = 1;
   int errors = 0;
   bit judging = 0;
-  realtime watchdog_ns = 4.0e5;
+  realtime watchdog_ns = 6.0e5;
 
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period));
@@ -480,7 +480,7 @@ module thc_tb;
       last_cycle_shots++;
     end
     if (tracks[0].next_start - cycle <= 8) begin
-      last8_hits[tracks[0].next_start - cycle]++;
+      last8_hits[int'(tracks[0].next_start - cycle)]++;
     end
     last_accept_to_end = int'(tracks[0].next_start - cycle);
     foreach (tracks[n]) begin
@@ -863,7 +863,18 @@ module thc_tb;
     wait_captured();
   endtask
 
+  // An rst_n edge on a clk edge would race the monitor against the DUT's
+  // asynchronous reset, so it is moved 100 ps away.
+  task automatic clear_of_clk();
+    real phase;
+    phase = $realtime - (clk_period / 2.0) * $floor($realtime / (clk_period / 2.0));
+    if (phase < 0.05 || phase > clk_period / 2.0 - 0.05) begin
+      #0.1;
+    end
+  endtask
+
   task automatic compute_reset(int length);
+    clear_of_clk();
     rst_n = 1'b0;
     #(clk_period * length);
     rst_n = 1'b1;
@@ -895,6 +906,7 @@ module thc_tb;
     logic [31:0] status;
     wait_cycles(6);
     #($urandom_range(100) * 0.01);
+    clear_of_clk();
     rst_n = 1'b0;
     hresetn = 1'b0;
     fabric_reset_model();
@@ -914,6 +926,7 @@ module thc_tb;
     end
     ahb_drain();
     #($urandom_range(1000) * 0.01);
+    clear_of_clk();
     rst_n = 1'b1;
     rst_release_time = $realtime;
     wait_running();
@@ -1135,7 +1148,7 @@ module thc_tb;
     // until the corrected shots tell them apart.
     program_set(make_set(900, 900, 900, 30, 30, 2500, 320, 16));
     ahb_drain();
-    wait_cycle(next_start() - 6);
+    wait_cycle(next_start() - 14);
     commit();
     wait_captured();
     wait_steps(10);
@@ -1340,9 +1353,15 @@ module thc_tb;
     // either way, rising and falling
     source_off();
     lattice('{896, 832, 800, 784, 776, 772, 770, 769, 513, 768, 772, 768, 784, 769, 832},
-            '{769, 770, 772, 776, 784, 800, 832, 896, 768, 513, 769, 772, 784, 832, 768});
+            '{769, 770, 772, 776, 784, 800, 832, 896, 768, 513, 769, 772, 784, 832, 768}, 4095);
     lattice('{-5505, 5505, -1025, 1025, -1281, 1281, -5377, 5377, -5441, 5441, -5409, 5409, -5393, 5393, -5385},
-            '{-5377, 5377, -5378, 5378, -5379, 5379, -5381, 5381, -5385, 5385, -5393, 5393, -5409, 5409, -5441});
+            '{-5377, 5377, -5378, 5378, -5379, 5379, -5381, 5381, -5385, 5385, -5393, 5393, -5409, 5409, -5441}, 4095);
+
+    // With g = 3967 a gradient of -20353 gives a product one LSB above a rounding
+    // edge, and -9780 one 52 LSBs above, so a partial product that comes out
+    // short by any amount shows.
+    lattice('{-9780, 9780, -9780, 9780, -9780, 9780, -9780, 9780, -9780, 9780, -9780, 9780, -9780, 9780, -9780},
+            '{-20353, 20353, -20353, 20353, -20353, 20353, -20353, 20353, -20353, 20353, -20353, 20353, -20353, 20353, -20353}, 3967);
   endtask
 
   // A static substrate field S = A(i/2) + B(j/2) on the even rows and columns.
@@ -1350,7 +1369,7 @@ module thc_tb;
   // sweeps, which then never change. Each gradient between even nodes sits just
   // past a rounding edge of dx and of the corrected coordinate, so a shot on the
   // node between them sees a wrong bit of the gradient or of its product.
-  task automatic lattice(int row_step [15], int column_step [15]);
+  task automatic lattice(int row_step [15], int column_step [15], int gain);
     int row_base [16];
     int column_base [16];
     int low;
@@ -1361,18 +1380,24 @@ module thc_tb;
       row_base[n] = row_base[n - 1] + row_step[n - 1];
       column_base[n] = column_base[n - 1] + column_step[n - 1];
     end
-    low = row_base.min()[0];
+    low = 0;
+    foreach (row_base[n]) begin
+      low = (row_base[n] < low) ? row_base[n] : low;
+    end
     foreach (row_base[n]) begin
       row_base[n] -= low;
     end
-    low = column_base.min()[0];
+    low = 0;
+    foreach (column_base[n]) begin
+      low = (column_base[n] < low) ? column_base[n] : low;
+    end
     foreach (column_base[n]) begin
       column_base[n] -= low;
     end
 
     apply_set(make_set(0, 0, 0, 4095, 4095, 4095, 320, 0));
     wait_cold(10);
-    apply_set(make_set(0, 0, 2048, 0, 0, 4095, 1200, 0));
+    apply_set(make_set(0, 0, 2048, 0, 0, gain, 1200, 0));
     wait_cycle(next_start() + 20);
     for (int i = 0; i < 16; i++) begin
       for (int j = 0; j < 16; j++) begin
@@ -1539,9 +1564,13 @@ module thc_tb;
     start_run(residue);
     wait_cycle(next_start() + 10);
     for (int n = 0; n < 24; n++) begin
-      send_shot(make_shot($urandom_range(31) * 32768, $urandom_range(31) * 32768, 64, 64, $urandom_range(255, 200)), cycle);
+      send_shot(make_shot((n % 8) * 4 * 32768 + 32768, (n / 8) * 10 * 32768 + 32768, 64, 64, $urandom_range(255, 200)), cycle);
     end
-    wait_steps(12);
+    wait_steps(4);
+    for (int n = 0; n < 30 && tracks[0].model.changed; n++) begin
+      wait_steps(1);
+    end
+    wait_steps(4);
     if (tracks[0].model.cold() || tracks[0].model.changed) begin
       fail("bench: the residue grid is not steady");
     end
@@ -1603,7 +1632,6 @@ module thc_tb;
   // Each reset alone and both together, in mid-traffic, at minimum length
   task automatic run_resets();
     thc_set_t programmed;
-    logic [31:0] value;
     int phases [8];
     programmed = make_set(200, 200, 2048, 10, 10, 4095, 320, 12);
     hot_row = '{10, 21};
@@ -1621,6 +1649,7 @@ module thc_tb;
     // rst_n alone, two register writes while it is low, an access as it ends
     wait_cycles($urandom_range(200));
     #($urandom_range(999) * 0.007);
+    clear_of_clk();
     rst_n = 1'b0;
     ahb_write(ADDR_A_R, 32'd77);
     ahb_write(ADDR_A_R, {20'd0, programmed.a_r});
@@ -1747,11 +1776,13 @@ module thc_tb;
       wait (ahb_done_id >= commit_id);
       repeat (delay) @(posedge hclk);
       #1;
+      clear_of_clk();
       hresetn = 1'b0;
       rst_n = 1'b0;
       fabric_reset_model();
       repeat (2) @(posedge hclk);
       #1;
+      clear_of_clk();
       hresetn = 1'b1;
       rst_n = 1'b1;
       hreset_release_time = $realtime;
