@@ -178,3 +178,17 @@ The review recomputed these and found them sound:
 - The tile outline gives 0.52 mm2 at 58%.
 - The west and north pin counts fit their edges.
 - The static drop split of 1% in the tile and 2% at the top adds up to the 3% allowed.
+
+Known weaknesses
+----------------
+
+These were found by reasoning or by probes and have no fix yet.
+
+- An asynchronous hresetn asserted within a gate delay of the hclk edge that loads the
+  transfer register can tear that one load, since the committed set clears while it is copied.
+  The compute side would capture it and run at most one step with it before the reset-value set
+  arrives. It has not been simulated.
+- A tile's clock pins arrive at slightly different times after routing, so the halo path from
+  tile 1 to tile 2 is the worst hold path in flat timing. Only the flat check sees it.
+- Mutants that survive the testbench are listed in the pending list of the sign-off
+  configuration with their names.
