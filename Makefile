@@ -145,3 +145,51 @@ ci-early: tile-place top-place
 # Own checks
 -include checks/checks.mk
 -include checks/power.mk
+
+# Hand-off views
+# GDS, abstract, netlist and parasitics of the routed top, a Liberty view for each of the slow and
+# fast corners (one session each), the constraints of both modes with the port budgets as numbers,
+# and the power figures.
+HANDOFF_DIR := build/handoff
+HANDOFF_CORNERS = slow fast
+HANDOFF_ENV = TOP_RESULTS=$(TOP_RESULTS) TILE_VIEWS=$(TILE_VIEWS) HANDOFF_DIR=$(HANDOFF_DIR) FLOW_HOME=$(FLOW_HOME)
+
+.PHONY: handoff
+handoff: top-final tile-abstract
+	@mkdir -p $(HANDOFF_DIR)
+	for corner in $(HANDOFF_CORNERS); do \
+		$(HANDOFF_ENV) TOP_CORNER=$$corner openroad -no_splash -threads 4 -exit flow/top/abstract.tcl \
+			> $(HANDOFF_DIR)/abstract_$$corner.log 2>&1 || exit 1; \
+	done
+	for mode in func shift; do \
+		$(HANDOFF_ENV) TOP_MODE=$$mode openroad -no_splash -threads 4 -exit flow/top/write_sdc.tcl \
+			> $(HANDOFF_DIR)/sdc_$$mode.log 2>&1 || exit 1; \
+	done
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF_DIR)/thc_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF_DIR)/thc_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF_DIR)/thc_top.spef
+	$(MAKE) --no-print-directory check-power; \
+	test -f $(POWER_BUILD)/final/summary.log && cp $(POWER_BUILD)/final/summary.log $(HANDOFF_DIR)/power.txt
+	@ls -l $(HANDOFF_DIR)
+
+# Full sign-off
+# Both levels are rebuilt to GDS, the command runs in full on each, and the project's own checks
+# follow. The target fails unless both levels give SIGNOFF PASS and every own check passes.
+SIGNOFF_OUT := build/signoff
+OWN_CHECKS = checks check-topmetal2 top-check-floorplan tile-check-floorplan
+
+.PHONY: signoff
+signoff: handoff
+	@status=0; \
+	$(SIGNOFF) run signoff/thc_tile.toml --out $(SIGNOFF_OUT)/thc_tile -j 4 || status=1; \
+	$(SIGNOFF) run signoff/thc_top.toml --out $(SIGNOFF_OUT)/thc_top -j 8 || status=1; \
+	for level in thc_tile thc_top; do \
+		verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(SIGNOFF_OUT)/$$level/report.json) \
+			|| verdict=missing; \
+		echo "$$level: SIGNOFF $$verdict"; \
+		test "$$verdict" = PASS || status=1; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
+	done; \
+	exit $$status

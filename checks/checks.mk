@@ -9,11 +9,22 @@ CHECKS_TILE_NETLIST = build/thc_tile/results/6_final.v
 CHECKS_TOP_NETLIST = build/thc_top/results/6_final.v
 CHECKS_BAD = build/checks/bad
 
+# Flat timing reads the final databases and parasitics of both levels, and TopMetal2 the top GDS.
+FLAT_TOP_RESULTS ?= build/thc_top/results
+FLAT_TILE_RESULTS ?= build/thc_tile/results
+FLAT_ENV = FLAT_TOP_RESULTS=$(FLAT_TOP_RESULTS) FLAT_TILE_RESULTS=$(FLAT_TILE_RESULTS)
+TOPMETAL2_GDS ?= $(FLAT_TOP_RESULTS)/6_final.gds
+TOPMETAL2_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
 .PHONY: checks check-flat-timing check-clock-gating check-xprop check-scan-shift
 checks: check-flat-timing check-clock-gating check-xprop check-scan-shift
 
 check-flat-timing:
-	sta -no_splash -exit checks/flat_timing.tcl
+	$(FLAT_ENV) sta -no_splash -exit checks/flat_timing.tcl
+
+.PHONY: check-topmetal2
+check-topmetal2:
+	$(TOPMETAL2_PYTHON) checks/topmetal2.py check $(TOPMETAL2_GDS)
 
 check-clock-gating:
 	python3 checks/clock_gating.py --liberty $(CHECKS_LIBERTY) \
@@ -28,17 +39,37 @@ check-scan-shift:
 # Bad inputs
 # Each target runs a check on a broken copy in build/checks/bad, or without its resets, and
 # succeeds only if the check fails.
-.PHONY: checks-bad check-flat-timing-bad check-clock-gating-bad check-xprop-bad check-scan-shift-bad
-checks-bad: check-flat-timing-bad check-clock-gating-bad check-xprop-bad check-scan-shift-bad
+.PHONY: checks-bad check-flat-timing-bad check-clock-gating-bad check-xprop-bad check-scan-shift-bad \
+  check-topmetal2-bad
+checks-bad: check-flat-timing-bad check-clock-gating-bad check-xprop-bad check-scan-shift-bad \
+  check-topmetal2-bad
 
-# A tile whose clock branch for the window line registers is driven by a delay cell
+# Flat timing, each case failing for its own reason
+# A tile whose first clock branch below the root is driven by a delay cell, at the slow corner in
+# func, where the tile as built meets its timing. The top with the flow's final netlist, which
+# leaves out the antenna diodes that its parasitics name. Parasitics that are not there.
+FLAT_BAD = $(CHECKS_BAD)/flat_timing
+FLAT_RUN = sta -no_splash -exit checks/flat_timing.tcl
+
 check-flat-timing-bad:
-	@mkdir -p $(CHECKS_BAD)
-	sed 's/^ sg13g2_buf_16 \\clkbuf_4_1_0_u_window.line_clk / sg13g2_dlygate4sd3_1 \\clkbuf_4_1_0_u_window.line_clk /' \
-	  $(CHECKS_TILE_NETLIST) > $(CHECKS_BAD)/thc_tile_slow_branch.v
-	! cmp -s $(CHECKS_TILE_NETLIST) $(CHECKS_BAD)/thc_tile_slow_branch.v
-	! FLAT_DESIGN=thc_tile FLAT_CORNERS=slow FLAT_MODES=func FLAT_BUILD=$(CHECKS_BAD)/flat_timing \
-	  FLAT_TILE_NETLIST=$(CHECKS_BAD)/thc_tile_slow_branch.v sta -no_splash -exit checks/flat_timing.tcl
+	@mkdir -p $(FLAT_BAD)
+	FLAT_NETLIST="$(FLAT_TILE_RESULTS)/6_final.odb $(FLAT_BAD)/thc_tile.v" \
+	  openroad -no_splash -exit -threads 1 checks/flat_timing.tcl > $(FLAT_BAD)/thc_tile_netlist.log 2>&1
+	sed '0,/^ sg13g2_buf_16 \\clkbuf_1_0_0_/s// sg13g2_dlygate4sd3_1 \\clkbuf_1_0_0_/' \
+	  $(FLAT_BAD)/thc_tile.v > $(FLAT_BAD)/thc_tile_slow_branch.v
+	! cmp -s $(FLAT_BAD)/thc_tile.v $(FLAT_BAD)/thc_tile_slow_branch.v
+	$(FLAT_ENV) FLAT_DESIGN=thc_tile FLAT_CORNERS=slow FLAT_MODES=func FLAT_BUILD=$(FLAT_BAD)/slow_branch \
+	  FLAT_TILE_NETLIST=$(FLAT_BAD)/thc_tile_slow_branch.v $(FLAT_RUN) > $(FLAT_BAD)/slow_branch.log 2>&1; \
+	  status=$$?; tail -4 $(FLAT_BAD)/slow_branch.log; \
+	  test $$status -ne 0 && grep -q '^CHECK flat_timing FAIL .*missed: .*skew over' $(FLAT_BAD)/slow_branch.log
+	$(FLAT_ENV) FLAT_CORNERS=slow FLAT_MODES=func FLAT_BUILD=$(FLAT_BAD)/no_diodes \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_RESULTS)/6_final.v $(FLAT_RUN) > $(FLAT_BAD)/no_diodes.log 2>&1; \
+	  status=$$?; tail -4 $(FLAT_BAD)/no_diodes.log; \
+	  test $$status -ne 0 && grep -q '^flat_timing: slow func: parasitics of thc_top: [0-9]* warnings' $(FLAT_BAD)/no_diodes.log
+	$(FLAT_ENV) FLAT_BUILD=$(FLAT_BAD)/no_parasitics FLAT_TILE_SPEF=$(FLAT_BAD)/missing.spef \
+	  $(FLAT_RUN) > $(FLAT_BAD)/no_parasitics.log 2>&1; \
+	  status=$$?; tail -2 $(FLAT_BAD)/no_parasitics.log; \
+	  test $$status -ne 0 && grep -q '^CHECK flat_timing FAIL missing input $(FLAT_BAD)/missing.spef' $(FLAT_BAD)/no_parasitics.log
 
 # A tile whose clock gates are plain AND gates
 check-clock-gating-bad:
@@ -60,3 +91,11 @@ check-scan-shift-bad:
 	! cmp -s $(CHECKS_TILE_NETLIST) $(CHECKS_BAD)/thc_tile_cut.v
 	! SCAN_LEVELS=tile SCAN_TILE_NETLIST=$(CHECKS_BAD)/thc_tile_cut.v SCAN_BUILD=$(CHECKS_BAD)/scan \
 	  checks/scan_shift.sh
+
+# The top GDS with TopMetal2 lines added, one pair of them closer than TM2.bR allows
+check-topmetal2-bad:
+	@mkdir -p $(CHECKS_BAD)
+	$(TOPMETAL2_PYTHON) checks/topmetal2.py plant $(TOPMETAL2_GDS) $(CHECKS_BAD)/thc_top_topmetal2.gds
+	$(TOPMETAL2_PYTHON) checks/topmetal2.py check $(CHECKS_BAD)/thc_top_topmetal2.gds > $(CHECKS_BAD)/topmetal2.log; \
+	  status=$$?; cat $(CHECKS_BAD)/topmetal2.log; \
+	  test $$status -ne 0 && grep -q '^topmetal2: TM2.bR: 1 pairs .*closest 4.000 um' $(CHECKS_BAD)/topmetal2.log

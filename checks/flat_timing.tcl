@@ -10,14 +10,42 @@ proc setting {name default} {
 set design [setting FLAT_DESIGN thc_top]
 set corners [setting FLAT_CORNERS {slow fast}]
 set modes [setting FLAT_MODES {func shift}]
-set build [setting FLAT_BUILD build/checks/flat_timing]
+set build [setting FLAT_BUILD build/flat]
 set skew_limit [setting FLAT_SKEW_LIMIT 0.7]
 set timeout_seconds [setting FLAT_TIMEOUT 3600]
-set tile_netlist [setting FLAT_TILE_NETLIST build/thc_tile/results/6_final.v]
-set tile_spef [setting FLAT_TILE_SPEF build/thc_tile/results/6_final.spef]
-set top_netlist [setting FLAT_TOP_NETLIST build/thc_top/results/6_final.v]
-set top_spef [setting FLAT_TOP_SPEF build/thc_top/results/6_final.spef]
+set top_results [setting FLAT_TOP_RESULTS build/thc_top/results]
+set tile_results [setting FLAT_TILE_RESULTS build/thc_tile/results]
+set top_spef [setting FLAT_TOP_SPEF $top_results/6_final.spef]
+set tile_spef [setting FLAT_TILE_SPEF $tile_results/6_final.spef]
+set top_netlist [setting FLAT_TOP_NETLIST $build/thc_top.v]
+set tile_netlist [setting FLAT_TILE_NETLIST $build/thc_tile.v]
 set tiles {u_tile0 u_tile1 u_tile2 u_tile3}
+
+# Complete netlist of one level, in OpenROAD
+# The flow's final netlist leaves out every physical-only cell, antenna diodes included, while the
+# parasitics name the diodes on the nets they sit on. Only cells without a signal pin (fill and
+# decap) are left out here. A cell without a Liberty view then fails the link.
+if {[info exists ::env(FLAT_NETLIST)]} {
+  lassign $::env(FLAT_NETLIST) database netlist
+  read_db $database
+  set no_signal {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      set signals 0
+      foreach terminal [$master getMTerms] {
+        if {[$terminal getSigType] ni {POWER GROUND}} {
+          incr signals
+        }
+      }
+      if {!$signals} {
+        lappend no_signal [$master getName]
+      }
+    }
+  }
+  puts "flat_timing: left out of $netlist: $no_signal"
+  write_verilog -remove_cells $no_signal $netlist
+  exit 0
+}
 
 proc finish {verdict figure} {
   puts "CHECK flat_timing $verdict $figure"
@@ -30,31 +58,68 @@ proc corner_path {path corner} {
 }
 
 if {![info exists ::env(FLAT_SESSION)]} {
-  # Sessions
-  # Each corner and mode gets a session of its own, because with several corners loaded a
-  # propagated clock mixes their latencies. At most four run at once.
   if {![info exists ::env(PDK_ROOT)]} {
     puts "flat_timing: PDK_ROOT is not set"
     finish FAIL "no kit"
   }
-  set inputs [list $tile_netlist constraints/${design}_func.sdc constraints/${design}_shift.sdc]
+
+  # Inputs
+  set written {}
+  if {![info exists ::env(FLAT_TILE_NETLIST)] || $::env(FLAT_TILE_NETLIST) eq ""} {
+    lappend written [list $tile_results/6_final.odb $tile_netlist]
+  }
+  if {$design eq "thc_top" && (![info exists ::env(FLAT_TOP_NETLIST)] || $::env(FLAT_TOP_NETLIST) eq "")} {
+    lappend written [list $top_results/6_final.odb $top_netlist]
+  }
+  set inputs {}
+  foreach mode $modes {
+    lappend inputs constraints/${design}_${mode}.sdc
+  }
+  foreach pair $written {
+    lappend inputs [lindex $pair 0]
+  }
   foreach corner $corners {
     lappend inputs [corner_path $tile_spef $corner]
     if {$design eq "thc_top"} {
       lappend inputs [corner_path $top_spef $corner]
     }
   }
-  if {$design eq "thc_top"} {
-    lappend inputs $top_netlist
-  }
   foreach path $inputs {
     if {![file isfile $path]} {
       puts "flat_timing: missing input $path"
-      finish FAIL "missing input"
+      finish FAIL "missing input $path"
     }
   }
   file mkdir $build
+  set script [file normalize [info script]]
 
+  # Netlists
+  foreach pair $written {
+    lassign $pair database netlist
+    file delete $netlist
+    set ::env(FLAT_NETLIST) $pair
+    set log [file rootname $netlist]_netlist.log
+    set status [catch {exec timeout $timeout_seconds openroad -no_splash -exit -threads 1 $script >& $log}]
+    unset ::env(FLAT_NETLIST)
+    if {$status || ![file isfile $netlist]} {
+      puts "flat_timing: no netlist written from $database, see $log"
+      finish FAIL "netlist not written"
+    }
+  }
+  set netlists [list $tile_netlist]
+  if {$design eq "thc_top"} {
+    lappend netlists $top_netlist
+  }
+  foreach path $netlists {
+    if {![file isfile $path]} {
+      puts "flat_timing: missing input $path"
+      finish FAIL "missing input $path"
+    }
+  }
+
+  # Sessions
+  # Each corner and mode gets a session of its own, because with several corners loaded a
+  # propagated clock mixes their latencies. At most four run at once, one thread each.
   set sessions {}
   foreach corner $corners {
     foreach mode $modes {
@@ -63,61 +128,81 @@ if {![info exists ::env(FLAT_SESSION)]} {
   }
   set results {}
   set failed {}
-  set script [file normalize [info script]]
   while {[llength $sessions]} {
     set running {}
     foreach session [lrange $sessions 0 3] {
       lassign $session corner mode
       set log $build/${design}_${corner}_${mode}.log
       set ::env(FLAT_SESSION) "$corner $mode"
-      set channel [open "|timeout $timeout_seconds [info nameofexecutable] -no_splash -exit $script >& $log" w]
-      lappend running [list $channel $corner $mode $log]
+      set channel [open "|timeout $timeout_seconds [info nameofexecutable] -no_splash -threads 1 -exit $script >& $log" w]
+      lappend running [list $channel $corner $mode $log [clock seconds]]
     }
     unset ::env(FLAT_SESSION)
     set sessions [lrange $sessions 4 end]
     foreach entry $running {
-      lassign $entry channel corner mode log
-      if {[catch {close $channel} error]} {
-        puts "flat_timing: $corner $mode session failed, see $log"
-        lappend failed "$corner $mode"
-        continue
-      }
+      lassign $entry channel corner mode log start
+      set status [catch {close $channel}]
+      set seconds [expr {[clock seconds] - $start}]
       set found ""
       set handle [open $log]
       foreach line [split [read $handle] \n] {
+        if {[string match "flat_timing: *" $line]} {
+          puts $line
+        }
         if {[string match "RESULT *" $line]} {
           set found [lrange $line 1 end]
         }
       }
       close $handle
-      if {$found eq ""} {
-        puts "flat_timing: $corner $mode gave no result, see $log"
+      if {$status} {
+        puts "flat_timing: $corner $mode session failed after $seconds s, see $log"
         lappend failed "$corner $mode"
         continue
       }
-      lappend results $found
+      set figures [lrange $found 2 end]
+      set numbers [llength [lsearch -all -not -regexp $figures {^-?[0-9]+(\.[0-9]+)?([eE][-+]?[0-9]+)?$}]]
+      if {[llength $found] != 9 || [lrange $found 0 1] ne [list $corner $mode] || $numbers} {
+        puts "flat_timing: $corner $mode gave no readable result, see $log"
+        lappend failed "$corner $mode"
+        continue
+      }
+      lappend results [list {*}$found $seconds]
     }
   }
 
   # Summary
-  puts [format "%-6s %-6s %10s %10s %10s %10s %8s %8s" corner mode setup_wns setup_tns hold_wns hold_tns skew flops]
+  puts [format "%-6s %-6s %9s %10s %9s %10s %7s %7s %6s %5s" \
+    corner mode setup_wns setup_tns hold_wns hold_tns skew p5_p95 flops s]
   set worst_setup inf
   set worst_hold inf
   set worst_skew 0.0
+  set worst_spread 0.0
   foreach result $results {
-    lassign $result corner mode setup_wns setup_tns hold_wns hold_tns skew flops
-    puts [format "%-6s %-6s %10.3f %10.3f %10.3f %10.3f %8.3f %8d" $corner $mode $setup_wns $setup_tns \
-      $hold_wns $hold_tns $skew $flops]
+    lassign $result corner mode setup_wns setup_tns hold_wns hold_tns skew spread flops seconds
+    puts [format "%-6s %-6s %9.3f %10.3f %9.3f %10.3f %7.3f %7.3f %6d %5d" $corner $mode \
+      $setup_wns $setup_tns $hold_wns $hold_tns $skew $spread $flops $seconds]
     set worst_setup [expr {min($worst_setup, $setup_wns)}]
     set worst_hold [expr {min($worst_hold, $hold_wns)}]
     set worst_skew [expr {max($worst_skew, $skew)}]
+    set worst_spread [expr {max($worst_spread, $spread)}]
   }
   if {[llength $failed]} {
     finish FAIL "sessions failed: [join $failed {, }]"
   }
-  set figure [format "setup %.3f ns, hold %.3f ns, skew %.3f ns" $worst_setup $worst_hold $worst_skew]
-  if {$worst_setup < 0 || $worst_hold < 0 || $worst_skew > $skew_limit} {
-    finish FAIL $figure
+  set misses {}
+  if {$worst_setup < 0} {
+    lappend misses setup
+  }
+  if {$worst_hold < 0} {
+    lappend misses hold
+  }
+  if {$worst_skew > $skew_limit} {
+    lappend misses "skew over $skew_limit ns"
+  }
+  set figure [format "setup %.3f ns, hold %.3f ns, skew %.3f ns (p5 to p95 %.3f ns)" \
+    $worst_setup $worst_hold $worst_skew $worst_spread]
+  if {[llength $misses]} {
+    finish FAIL "$figure, missed: [join $misses {, }]"
   }
   finish PASS $figure
 }
@@ -129,8 +214,26 @@ set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
 
 proc fail_session {message} {
-  puts "flat_timing: $message"
+  puts "flat_timing: $::corner $::mode: $message"
   exit 1
+}
+
+# Run a command and fail on any warning or error it prints, and on an error it raises.
+proc strict {label args} {
+  sta::redirect_string_begin
+  set status [catch {{*}$args} error]
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  if {$status} {
+    fail_session "$label: $error"
+  }
+  set lines [lsearch -all -inline -regexp [split $text \n] {^(Warning|Error)}]
+  if {[llength $lines]} {
+    foreach line [lrange $lines 0 9] {
+      puts "flat_timing: $line"
+    }
+    fail_session "$label: [llength $lines] warnings"
+  }
 }
 
 # Libraries and netlists
@@ -140,68 +243,48 @@ read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${cell_corner}.lib
 foreach sram {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
   read_liberty $kit/sg13g2_sram/lib/${sram}_${sram_corner}.lib
 }
-read_verilog $tile_netlist
+strict "read $tile_netlist" read_verilog $tile_netlist
 if {$design eq "thc_top"} {
-  read_verilog $top_netlist
+  strict "read $top_netlist" read_verilog $top_netlist
 }
-if {[catch {link_design $design} error] || ![llength [get_cells -quiet *]]} {
-  fail_session "link of $design failed: $error"
+strict "link $design" link_design $design
+if {![llength [get_cells -quiet *]]} {
+  fail_session "$design has no cells"
 }
 
 # Parasitics
-proc read_parasitics {path args} {
-  sta::redirect_string_begin
-  set status [catch {read_spef {*}$args $path} error]
-  set text [sta::redirect_string_end]
-  if {$status} {
-    fail_session "read_spef $path: $error"
-  }
-  set lost 0
-  foreach line [split $text \n] {
-    if {![string match "Warning *" $line]} {
-      continue
+proc read_parasitics {} {
+  if {$::design eq "thc_top"} {
+    strict "parasitics of thc_top" read_spef [corner_path $::top_spef $::corner]
+    foreach tile $::tiles {
+      if {[llength [get_cells -quiet $tile]] != 1} {
+        fail_session "no instance $tile"
+      }
+      strict "parasitics of $tile" read_spef -path $tile [corner_path $::tile_spef $::corner]
     }
-    # Physical cells (antenna diodes, fill and taps) are in the layout and not in the netlist.
-    if {[regexp {(net|instance) (ANTENNA|FILLER|TAP|PHY_)\S* not found} $line]} {
-      continue
-    }
-    if {[incr lost] <= 10} {
-      puts "flat_timing: $line"
-    }
-  }
-  if {$lost} {
-    fail_session "$lost warnings in $path"
+  } else {
+    strict "parasitics of thc_tile" read_spef [corner_path $::tile_spef $::corner]
   }
 }
-
-if {$design eq "thc_top"} {
-  read_parasitics [corner_path $top_spef $corner]
-  foreach tile $tiles {
-    if {[llength [get_cells -quiet $tile]] != 1} {
-      fail_session "no instance $tile"
-    }
-    read_parasitics [corner_path $tile_spef $corner] -path $tile
-  }
-} else {
-  read_parasitics [corner_path $tile_spef $corner]
-}
+read_parasitics
 
 # Constraints, with the tree built
+# The port loads that the constraints set come after the parasitics, and a load set later is
+# not seen until the parasitics are read again, so they are read twice. The tiles are read again
+# too, because reading the top alone cuts the nets that enter a tile off from the tile's side.
 set ::clock_tree_built 1
 read_sdc constraints/${design}_${mode}.sdc
 set_propagated_clock [all_clocks]
+read_parasitics
 
 # Annotation
-# A driver without parasitics fails where its net has a load (the flow's dummy clock loads and
-# unused outputs have none). A load outside its net's network is listed. This happens where an
-# antenna diode, which the netlist leaves out, sits between the driver and the load, once or
-# twice a tile. More than a few dozen mean that the parasitics do not belong to the netlist.
-set partial_limit 50
+# A driver without parasitics fails where its net has a load. Unused inputs and the flow's
+# dummy clock loads have none.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 set unannotated 0
-set partial {}
+set partial 0
 set section ""
 foreach line [split $annotation \n] {
   if {[regexp {^Found \d+ (partially )?unannotated} $line -> partly]} {
@@ -209,12 +292,12 @@ foreach line [split $annotation \n] {
     continue
   }
   set name [string trim $line]
-  if {$name eq ""} {
+  if {$name eq "" || $section eq ""} {
     continue
   }
   if {$section eq "partial"} {
-    if {[string match "  *" $line]} {
-      lappend partial $name
+    if {![string match "  *" $line] && [incr partial] <= 10} {
+      puts "flat_timing: partly annotated $name"
     }
     continue
   }
@@ -225,20 +308,19 @@ foreach line [split $annotation \n] {
     set net [get_nets -quiet $name]
   }
   if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
-    incr unannotated
-    if {$unannotated <= 10} {
+    if {[incr unannotated] <= 10} {
       puts "flat_timing: no parasitics on $name"
     }
   }
 }
-if {[llength $partial]} {
-  puts "flat_timing: note: [llength $partial] loads outside their net's parasitics: [lrange $partial 0 9]"
+if {$section eq ""} {
+  fail_session "annotation report not understood"
 }
-if {[llength $partial] > $partial_limit} {
-  fail_session "more than $partial_limit loads outside their net's parasitics"
+if {$partial} {
+  fail_session "$partial drivers with loads outside their parasitics"
 }
 if {$unannotated} {
-  fail_session "$unannotated loaded drivers have no parasitics"
+  fail_session "$unannotated loaded drivers without parasitics"
 }
 
 # Slack
@@ -247,6 +329,11 @@ set setup_wns [expr {[sta::worst_slack_cmd max] * $to_ns}]
 set setup_tns [expr {[sta::total_negative_slack_cmd max] * $to_ns}]
 set hold_wns [expr {[sta::worst_slack_cmd min] * $to_ns}]
 set hold_tns [expr {[sta::total_negative_slack_cmd min] * $to_ns}]
+foreach figure [list $setup_wns $setup_tns $hold_wns $hold_tns] {
+  if {![string is double -strict $figure] || abs($figure) > 1e6} {
+    fail_session "no constrained path"
+  }
+}
 puts [format "flat_timing: %s %s setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f ns" $corner $mode \
   $setup_wns $setup_tns $hold_wns $hold_tns]
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
@@ -254,40 +341,37 @@ report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -dig
 
 # Compute-domain skew
 # Each flop on clk counts with its latency midway between the early and the late arrival of the
-# rising edge, so that the 5% derate does not widen the spread. SRAM clocks may be taken early
-# and are left out, as are the clock gates.
-set latest -inf
-set earliest inf
-set groups {}
-set flops 0
-foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
-  set cell [get_cells -of_objects $pin]
-  if {![string match "sg13g2_*" [get_property $cell ref_name]]} {
-    continue
-  }
+# rising edge, so that the 5% derate does not widen the spread. SRAM clock pins may be taken
+# early and are left out, and all_registers leaves out the clock gates.
+proc latency {pin} {
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
   if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
     fail_session "no clock arrival at [get_full_name $pin]"
   }
-  set latency [expr {($early + $late) / 2.0}]
-  set name [get_full_name $pin]
-  set group [expr {[regexp {^(u_tile\d)/} $name -> tile] ? $tile : $design}]
-  if {![dict exists $groups $group]} {
-    dict set groups $group [list $latency $latency 0]
-  }
-  lassign [dict get $groups $group] low high count
-  dict set groups $group [list [expr {min($low, $latency)}] [expr {max($high, $latency)}] [incr count]]
-  if {$latency > $latest} {
-    set latest $latency
-    set latest_pin $name
-  }
-  if {$latency < $earliest} {
-    set earliest $latency
-    set earliest_pin $name
-  }
-  incr flops
+  return [expr {($early + $late) / 2.0}]
 }
+
+proc percentile {sorted fraction} {
+  return [lindex $sorted [expr {int(round($fraction * ([llength $sorted] - 1)))}]]
+}
+
+set latencies {}
+set groups {}
+set leaves {}
+foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {![string match "sg13g2_*" [get_property $cell ref_name]]} {
+    continue
+  }
+  set name [get_full_name $pin]
+  set value [latency $pin]
+  lappend latencies [list $value $name]
+  set group [expr {[regexp {^(u_tile\d)/} $name -> tile] ? $tile : $design}]
+  dict lappend groups $group $value
+  dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $value
+}
+set flops [llength $latencies]
 if {!$flops} {
   fail_session "no flop on clk"
 }
@@ -298,13 +382,46 @@ if {$design eq "thc_top"} {
     }
   }
 }
-dict for {group range} $groups {
-  lassign $range low high count
-  puts [format "flat_timing: %-7s %6d flops, latency %.3f to %.3f ns" $group $count $low $high]
-}
-set skew [expr {$latest - $earliest}]
-puts [format "flat_timing: earliest %.3f ns at %s" $earliest $earliest_pin]
-puts [format "flat_timing: latest %.3f ns at %s" $latest $latest_pin]
-puts [format "flat_timing: %s %s skew %.3f ns over %d flops" $corner $mode $skew $flops]
 
-puts "RESULT $corner $mode $setup_wns $setup_tns $hold_wns $hold_tns $skew $flops"
+foreach group [lsort [dict keys $groups]] {
+  set values [lsort -real [dict get $groups $group]]
+  puts [format "flat_timing: %s %s %-7s %5d flops, latency min %.3f p5 %.3f median %.3f p95 %.3f max %.3f ns" \
+    $corner $mode $group [llength $values] [lindex $values 0] [percentile $values 0.05] \
+    [percentile $values 0.5] [percentile $values 0.95] [lindex $values end]]
+}
+
+# The tile pin arrival is taken at the first cell of the tile's own tree.
+if {$design eq "thc_top"} {
+  foreach tile $tiles {
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet $tile/clk]] {
+      puts [format "flat_timing: %s %s %s clk pin %.3f ns at %s" $corner $mode $tile [latency $load] \
+        [get_full_name $load]]
+    }
+  }
+}
+
+# Leaf nets, earliest and latest by their mean latency
+set branches {}
+dict for {net values} $leaves {
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  lappend branches [list $mean [llength $values] $net]
+}
+set branches [lsort -real -index 0 $branches]
+foreach {label picked} [list early [lrange $branches 0 2] late [lreverse [lrange $branches end-2 end]]] {
+  foreach branch $picked {
+    lassign $branch mean count net
+    puts [format "flat_timing: %s %s %s leaf %.3f ns, %d flops on %s" $corner $mode $label $mean $count $net]
+  }
+}
+
+set latencies [lsort -real -index 0 $latencies]
+lassign [lindex $latencies 0] earliest earliest_pin
+lassign [lindex $latencies end] latest latest_pin
+set values [lmap entry $latencies {lindex $entry 0}]
+set skew [expr {$latest - $earliest}]
+set spread [expr {[percentile $values 0.95] - [percentile $values 0.05]}]
+puts [format "flat_timing: %s %s earliest %.3f ns at %s" $corner $mode $earliest $earliest_pin]
+puts [format "flat_timing: %s %s latest %.3f ns at %s" $corner $mode $latest $latest_pin]
+puts [format "flat_timing: %s %s skew %.3f ns, p5 to p95 %.3f ns, over %d flops" $corner $mode $skew $spread $flops]
+
+puts "RESULT $corner $mode $setup_wns $setup_tns $hold_wns $hold_tns $skew $spread $flops"

@@ -44,7 +44,7 @@ puts "Clock nets split for fanout: $split"
 # the read path and the hold at the macro inputs. Only ungated clk nets with fewer than eight
 # loads are taken, to keep the kit's fanout limit.
 proc ungated_clock {net} {
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
         return [expr {[$bterm getName] eq "clk"}]
@@ -110,6 +110,31 @@ foreach entry $::sram_clock_pins {
     [ord::dbu_to_microns $best_distance] $original]
 }
 
+# Ungated registers on the register tree
+# Each joins the nearest feed net as the SRAMs do, one stage ahead of the gated registers, and
+# the padding below brings it level with them.
+set hung {}
+foreach pin $::ungated_clock_pins {
+  lassign [$pin getAvgXY] found x y
+  set best NULL
+  set best_distance 0
+  foreach feed $feeds {
+    lassign $feed feed_x feed_y net
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    set distance [expr {abs($feed_x - $x) + abs($feed_y - $y)}]
+    if {$loads < 8 && ($best eq "NULL" || $distance < $best_distance)} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    utl::error FLW 922 "No clock net with room for [[$pin getInst] getName]/CLK."
+  }
+  $pin connect $best
+  lappend hung "[[$pin getInst] getName]/CLK"
+}
+puts "Ungated clk registers hung on the register tree: [llength $hung]"
+
 # Constraints on the built tree
 # Port delays count from the mean clock arrival at the registers, which exists only now.
 set ::clock_tree_built 1
@@ -164,6 +189,9 @@ foreach inst [$block getInsts] {
   } elseif {$master eq "thc_tile"} {
     lappend branches [list [$inst getName]/clk {}]
   }
+}
+foreach pin $hung {
+  lappend branches [list $pin [list $pin]]
 }
 
 set clk_flops {}

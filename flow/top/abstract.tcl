@@ -1,0 +1,35 @@
+# Timing view and abstract of the finished top, for one corner
+set corner $::env(TOP_CORNER)
+set results $::env(TOP_RESULTS)
+set out $::env(HANDOFF_DIR)
+set stdcell_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set stdcell {
+  slow sg13g2_stdcell_slow_1p08V_125C.lib
+  fast sg13g2_stdcell_fast_1p32V_m40C.lib
+}
+set sram_suffix {
+  slow slow_1p08V_125C
+  fast fast_1p32V_m55C
+}
+
+read_liberty $stdcell_dir/[dict get $stdcell $corner]
+foreach sram {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
+  read_liberty $sram_dir/${sram}_[dict get $sram_suffix $corner].lib
+}
+read_liberty $::env(TILE_VIEWS)/thc_tile_$corner.lib
+read_db $results/6_final.odb
+read_spef $results/6_final.spef
+
+# Port budgets count from the built tree
+# The clock ports are driven ideally here, since the view would add the driver's delay to
+# every arc.
+set ::clock_tree_built 1
+read_sdc constraints/thc_top_func.sdc
+set_drive 0 [get_ports {clk hclk}]
+set_propagated_clock [all_clocks]
+
+write_timing_model -library_name thc_top_$corner $out/thc_top_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out/thc_top.lef
+}
