@@ -364,9 +364,11 @@ Power
 -----
 
 Every register bank has an enable and sits behind a clock gate, so at least 90% of the flops
-are gated. In the tile a zero window leaves the arithmetic unclocked, and the delay line, the
-pin registers and the output registers hold their clock while they carry only zeros (a count
-of zero nodes entering the line tells when the whole line is zero). A skipped sweep leaves
+are gated. In the tile a zero window leaves the arithmetic unclocked. A zero flag moves with
+every position of the delay line, and each pair of positions is clocked only while it or the
+position before it holds a nonzero node, so a sparse grid clocks only the pairs that carry
+heat. The halo output registers and the output registers hold their clock while they carry
+only zeros. A skipped sweep leaves
 the feeders and tiles unclocked. The shot path stages are clocked only for a valid shot. With
 the beam blanked and the grid cold or steady, only the step timer, the synchronizers and the
 clock trunk up to the gates remain active.

@@ -4,6 +4,8 @@
 // The same ports serve the interpolator's reads of the active buffer. The sweep writes only
 // from about twenty cycles after the swap, when the last read of the old active buffer is
 // done, so a port never gets a read and a write in one cycle and writes simply take priority.
+// Each 16-bit node field on the write side keeps its clock off while it holds zero and would
+// load zero again.
 module thc_disp_feeder (
   input  logic        clk,
   input  logic        rst_n,
@@ -32,17 +34,13 @@ module thc_disp_feeder (
   input  logic [31:0] memory_read_data [4]
 );
 
-  // Gather at the tiles
-  logic        flags_clk;
-  logic        gather_clk;
-  logic        pair_clk;
-  logic        gather_valid;
-  logic        pair_valid;
-  logic [thc_pkg::TILES-1:0][15:0] gathered;
-  logic [31:0] even_word;
-  logic [31:0] odd_word;
-  logic [7:0]  pair_node;
-  logic [7:0]  write_node;
+  // Valid flags and node count
+  logic       flags_clk;
+  logic       pair_clk;
+  logic       gather_valid;
+  logic       pair_valid;
+  logic [7:0] pair_node;
+  logic [7:0] write_node;
 
   thc_clock_gate u_gate_flags (
     .clk(clk),
@@ -65,20 +63,6 @@ module thc_disp_feeder (
     end
   end
 
-  thc_clock_gate u_gate_gather (
-    .clk(clk),
-    .enable(feed_out_valid),
-    .scan_en(scan_en),
-    .gated_clk(gather_clk)
-  );
-
-  for (genvar t = 0; t < thc_pkg::TILES; t++) begin : g_gather
-    always_ff @(posedge gather_clk) begin
-      gathered[t] <= {feed_out_dy[t], feed_out_dx[t]};
-    end
-  end
-
-  // Words for the two macros, slot 0 for tiles 0 and 1, slot 1 for tiles 2 and 3
   thc_clock_gate u_gate_pair (
     .clk(clk),
     .enable(gather_valid),
@@ -87,9 +71,62 @@ module thc_disp_feeder (
   );
 
   always_ff @(posedge pair_clk) begin
-    even_word <= {gathered[2], gathered[0]};
-    odd_word <= {gathered[3], gathered[1]};
     pair_node <= write_node;
+  end
+
+  // Gather at the tiles, then pair
+  // Every gather, pair and write data field has a flag that is set while it holds zero, and
+  // the flag travels with the data, so only the gather stage tests the tile outputs. The flags
+  // reset to clear because the data registers have no reset.
+  logic [thc_pkg::TILES-1:0][15:0] paired;
+  logic [thc_pkg::TILES-1:0]        paired_zero;
+
+  for (genvar t = 0; t < thc_pkg::TILES; t++) begin : g_gather
+    logic        gather_clk;
+    logic        field_clk;
+    logic        incoming_nonzero;
+    logic [15:0] gathered;
+    logic        gathered_zero;
+
+    assign incoming_nonzero = |{feed_out_dy[t], feed_out_dx[t]};
+
+    thc_clock_gate u_gate_gather (
+      .clk(clk),
+      .enable(feed_out_valid & (incoming_nonzero | !gathered_zero)),
+      .scan_en(scan_en),
+      .gated_clk(gather_clk)
+    );
+
+    always_ff @(posedge gather_clk) begin
+      gathered <= {feed_out_dy[t], feed_out_dx[t]};
+    end
+
+    always_ff @(posedge gather_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        gathered_zero <= 1'b0;
+      end else begin
+        gathered_zero <= !incoming_nonzero;
+      end
+    end
+
+    thc_clock_gate u_gate_field (
+      .clk(clk),
+      .enable(gather_valid & !(gathered_zero & paired_zero[t])),
+      .scan_en(scan_en),
+      .gated_clk(field_clk)
+    );
+
+    always_ff @(posedge field_clk) begin
+      paired[t] <= gathered;
+    end
+
+    always_ff @(posedge field_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        paired_zero[t] <= 1'b0;
+      end else begin
+        paired_zero[t] <= gathered_zero;
+      end
+    end
   end
 
   // Macro ports and captures
@@ -98,7 +135,6 @@ module thc_disp_feeder (
     localparam bit MACRO = 1'(k % 2);
 
     logic port_clk;
-    logic data_clk;
     logic capture_clk;
     logic capture_enable;
     logic write_request;
@@ -135,15 +171,39 @@ module thc_disp_feeder (
     end
 
     // Node (i, c) of tile t lies in macro (c + t) mod 2, and pair_node[3] is the column parity.
-    thc_clock_gate u_gate_data (
-      .clk(clk),
-      .enable(write_request),
-      .scan_en(scan_en),
-      .gated_clk(data_clk)
-    );
+    // Slot 0 takes tile 0 or 1 and slot 1 tile 2 or 3, so the even tile goes to this macro on
+    // a matching parity.
+    logic odd_tile;
 
-    always_ff @(posedge data_clk) begin
-      memory_write_data[k] <= (pair_node[3] == MACRO) ? even_word : odd_word;
+    assign odd_tile = pair_node[3] != MACRO;
+
+    for (genvar s = 0; s < 2; s++) begin : g_slot
+      logic        data_clk;
+      logic [15:0] source;
+      logic        source_zero;
+      logic        data_zero;
+
+      assign source = odd_tile ? paired[2*s + 1] : paired[2*s];
+      assign source_zero = odd_tile ? paired_zero[2*s + 1] : paired_zero[2*s];
+
+      thc_clock_gate u_gate_data (
+        .clk(clk),
+        .enable(write_request & !(source_zero & data_zero)),
+        .scan_en(scan_en),
+        .gated_clk(data_clk)
+      );
+
+      always_ff @(posedge data_clk) begin
+        memory_write_data[k][16*s +: 16] <= source;
+      end
+
+      always_ff @(posedge data_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          data_zero <= 1'b0;
+        end else begin
+          data_zero <= source_zero;
+        end
+      end
     end
 
     thc_clock_gate u_gate_capture (

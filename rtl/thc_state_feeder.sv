@@ -2,7 +2,8 @@
 // cycles of a sweep. Each read word holds two nodes of one column, so the captured word is
 // split and presented to the tile over two cycles. Results come back in the same order, and
 // every two of them are paired into one word that is written to the other bank. A read of a
-// bank flagged zero is not made, and zeros are presented in its place.
+// bank flagged zero is not made, and zeros are presented in its place. Each node field past
+// the capture register keeps its clock off while it holds zero and would load zero again.
 module thc_state_feeder (
   input  logic        clk,
   input  logic        rst_n,
@@ -44,6 +45,7 @@ module thc_state_feeder (
   logic [15:0] result_r;
   logic [15:0] result_s;
   logic        result_change;
+  logic        result_nonzero_now;
 
   if (thc_pkg::TILE_LATENCY % 2 == 0) begin : g_direct
     assign result_valid = feed_out_valid;
@@ -74,6 +76,8 @@ module thc_state_feeder (
       end
     end
   end
+
+  assign result_nonzero_now = |{result_s, result_r};
 
   // Control
   logic       control_clk;
@@ -143,7 +147,7 @@ module thc_state_feeder (
         write_word <= write_word + 7'd1;
       end
       write_last <= write_request & (write_word == 7'd127);
-      result_nonzero <= result_valid & ((result_r != '0) | (result_s != '0));
+      result_nonzero <= result_valid & result_nonzero_now;
       result_changed <= result_valid & result_change;
 
       // read pipeline
@@ -161,6 +165,9 @@ module thc_state_feeder (
   end
 
   // Capture at the macro
+  // This register loads on every read whatever the data. The read data settle about 5.4 ns
+  // into the cycle, too late for a nonzero test in front of the gate, so the test is made on
+  // the captured word one stage later.
   logic        capture_clk;
   logic [63:0] capture;
 
@@ -201,31 +208,52 @@ module thc_state_feeder (
     end
   end
 
+  // Node to the tile
+  // Every data field from here on has a flag that is set while it holds zero, and a zero
+  // arriving at a zero field leaves its clock off. The flags reset to clear because the data
+  // registers have no reset.
+  logic [31:0] next_node;
+  logic        next_nonzero;
+  logic        feed_zero;
+
+  always_comb begin
+    if (captured) begin
+      next_node = captured_zero ? '0 : capture[31:0];
+    end else begin
+      next_node = split_zero ? '0 : capture[63:32];
+    end
+  end
+
+  assign next_nonzero = |next_node;
+
   thc_clock_gate u_gate_feed_data (
     .clk(clk),
-    .enable(captured | second_half),
+    .enable((captured | second_half) & (next_nonzero | !feed_zero)),
     .scan_en(scan_en),
     .gated_clk(feed_data_clk)
   );
 
   always_ff @(posedge feed_data_clk) begin
-    if (captured) begin
-      feed_in_r <= captured_zero ? '0 : capture[15:0];
-      feed_in_s <= captured_zero ? '0 : capture[31:16];
+    feed_in_r <= next_node[15:0];
+    feed_in_s <= next_node[31:16];
+  end
+
+  always_ff @(posedge feed_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      feed_zero <= 1'b0;
     end else begin
-      feed_in_r <= split_zero ? '0 : capture[47:32];
-      feed_in_s <= split_zero ? '0 : capture[63:48];
+      feed_zero <= !next_nonzero;
     end
   end
 
-  // Pairing and write data
+  // Pairing
   logic        pair_clk;
-  logic        write_data_clk;
   logic [31:0] pair_low;
+  logic        pair_zero;
 
   thc_clock_gate u_gate_pair (
     .clk(clk),
-    .enable(result_valid & !pair_half),
+    .enable(result_valid & !pair_half & (result_nonzero_now | !pair_zero)),
     .scan_en(scan_en),
     .gated_clk(pair_clk)
   );
@@ -234,15 +262,60 @@ module thc_state_feeder (
     pair_low <= {result_s, result_r};
   end
 
-  thc_clock_gate u_gate_write_data (
+  always_ff @(posedge pair_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_zero <= 1'b0;
+    end else begin
+      pair_zero <= !result_nonzero_now;
+    end
+  end
+
+  // Write word, one field per node
+  logic        write_low_clk;
+  logic        write_high_clk;
+  logic [31:0] write_low;
+  logic [31:0] write_high;
+  logic        write_low_zero;
+  logic        write_high_zero;
+
+  assign memory_write_data = {write_high, write_low};
+
+  thc_clock_gate u_gate_write_low (
     .clk(clk),
-    .enable(write_request),
+    .enable(write_request & !(pair_zero & write_low_zero)),
     .scan_en(scan_en),
-    .gated_clk(write_data_clk)
+    .gated_clk(write_low_clk)
   );
 
-  always_ff @(posedge write_data_clk) begin
-    memory_write_data <= {result_s, result_r, pair_low};
+  always_ff @(posedge write_low_clk) begin
+    write_low <= pair_low;
+  end
+
+  always_ff @(posedge write_low_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_low_zero <= 1'b0;
+    end else begin
+      write_low_zero <= pair_zero;
+    end
+  end
+
+  thc_clock_gate u_gate_write_high (
+    .clk(clk),
+    .enable(write_request & (result_nonzero_now | !write_high_zero)),
+    .scan_en(scan_en),
+    .gated_clk(write_high_clk)
+  );
+
+  always_ff @(posedge write_high_clk) begin
+    write_high <= {result_s, result_r};
+  end
+
+  always_ff @(posedge write_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_high_zero <= 1'b0;
+    end else begin
+      write_high_zero <= !result_nonzero_now;
+    end
   end
 
 endmodule

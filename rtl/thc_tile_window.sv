@@ -5,8 +5,10 @@
 // neighbour at position 1 and its west neighbour at 17, and we register the neighbour sums
 // and the substrate gradients as it moves on to the centre at position 10. Rows 0 and 7 take
 // their outer neighbour from the halo registers, and the first and last columns read zero.
-// The sums are loaded only for a window that is not all zero, and the line and the pin
-// registers hold while they contain only zeros and zeros keep arriving.
+// The sums are loaded only for a window that is not all zero. A zero flag moves with every
+// line position, and each pair of positions is clocked only when it or the position before
+// it holds a nonzero node. The halo output registers hold while they contain zero and zero
+// arrives.
 module thc_tile_window
   import thc_pkg::*;
 (
@@ -54,14 +56,19 @@ module thc_tile_window
   localparam int EAST = WINDOW - BAND_ROWS;
   localparam int WEST = WINDOW + BAND_ROWS;
   localparam int LENGTH = WEST + 1;
+  localparam int GROUP = 2;
 
-  logic [LENGTH-1:1][TEMP_BITS-1:0] line_r;
-  logic [LENGTH-1:1][TEMP_BITS-1:0] line_s;
-  logic [CENTRE:1][TEMP_BITS-1:0]   line_energy;
+  // Position 0 is the pin register
+  logic [LENGTH-1:0][TEMP_BITS-1:0] line_r;
+  logic [LENGTH-1:0][TEMP_BITS-1:0] line_s;
+  logic [CENTRE:0][TEMP_BITS-1:0]   line_energy;
+  logic [LENGTH-1:0]                line_zero;
+  logic [CENTRE:0]                  line_energy_zero;
 
-  // Pin registers, position 0 of the line
-  // Each bank has a flag that is set while it holds zero, and a zero node arriving at a zero
-  // bank leaves its clock off. The flags reset clear because the banks have no reset.
+  // Pin registers
+  // Each bank has a flag that is set while it holds zero. The banks load on every valid node,
+  // because a clock gate enable taken from the pins through a 32-bit OR missed the pin budget.
+  // The flags reset clear because the banks have no reset.
   logic                 input_clk;
   logic                 input_energy_clk;
   logic [TEMP_BITS-1:0] input_r;
@@ -77,14 +84,14 @@ module thc_tile_window
 
   thc_clock_gate u_gate_input (
     .clk(clk),
-    .enable(feed_in_valid & (feed_in_nonzero | ~input_zero)),
+    .enable(feed_in_valid),
     .scan_en(scan_en),
     .gated_clk(input_clk)
   );
 
   thc_clock_gate u_gate_input_energy (
     .clk(clk),
-    .enable(feed_in_valid & (feed_in_energy_nonzero | ~input_energy_zero)),
+    .enable(feed_in_valid),
     .scan_en(scan_en),
     .gated_clk(input_energy_clk)
   );
@@ -114,76 +121,103 @@ module thc_tile_window
     end
   end
 
-  // Delay line
-  // Each line counts the zero nodes that entered it in a row. Once the count covers the
-  // line, the line holds only zeros and its clock stays off while zeros keep coming, so the
-  // count never passes the line length. The counts reset to zero because the line does not.
-  localparam int ZERO_BITS = $clog2(LENGTH);
-  localparam int ZERO_ENERGY_BITS = $clog2(CENTRE + 1);
+  assign line_r[0] = input_r;
+  assign line_s[0] = input_s;
+  assign line_energy[0] = input_energy;
+  assign line_zero[0] = input_zero;
+  assign line_energy_zero[0] = input_energy_zero;
 
-  logic                        line_clk;
-  logic                        line_energy_clk;
-  logic [ZERO_BITS-1:0]        zero_count;
-  logic [ZERO_ENERGY_BITS-1:0] zero_count_energy;
-  logic                        line_zero;
-  logic                        line_energy_zero;
+  // Zero flags
+  // A set flag means that its position holds zero. The flags reset clear because the line
+  // has no reset, and they stop with the line once every position holds zero.
+  logic              flag_clk;
+  logic [LENGTH-1:1] zero_flag;
+  logic [CENTRE:1]   energy_zero_flag;
 
-  assign line_zero = zero_count == ZERO_BITS'(LENGTH - 1);
-  assign line_energy_zero = zero_count_energy == ZERO_ENERGY_BITS'(CENTRE);
-
-  thc_clock_gate u_gate_line (
+  thc_clock_gate u_gate_flags (
     .clk(clk),
-    .enable(line_shift & ~(line_zero & input_zero)),
+    .enable(line_shift & ~&{line_zero, line_energy_zero}),
     .scan_en(scan_en),
-    .gated_clk(line_clk)
+    .gated_clk(flag_clk)
   );
 
-  thc_clock_gate u_gate_line_energy (
-    .clk(clk),
-    .enable(line_shift & ~(line_energy_zero & input_energy_zero)),
-    .scan_en(scan_en),
-    .gated_clk(line_energy_clk)
-  );
-
-  always_ff @(posedge line_clk) begin
-    line_r <= {line_r[LENGTH-2:1], input_r};
-    line_s <= {line_s[LENGTH-2:1], input_s};
-  end
-
-  always_ff @(posedge line_clk or negedge rst_n) begin
+  always_ff @(posedge flag_clk or negedge rst_n) begin
     if (!rst_n) begin
-      zero_count <= '0;
+      zero_flag <= '0;
+      energy_zero_flag <= '0;
     end else begin
-      zero_count <= input_zero ? zero_count + 1'b1 : '0;
+      zero_flag <= line_zero[LENGTH-2:0];
+      energy_zero_flag <= line_energy_zero[CENTRE-1:0];
     end
   end
 
-  always_ff @(posedge line_energy_clk) begin
-    line_energy <= {line_energy[CENTRE-1:1], input_energy};
+  assign line_zero[LENGTH-1:1] = zero_flag;
+  assign line_energy_zero[CENTRE:1] = energy_zero_flag;
+
+  // Delay line in pairs of positions
+  // A pair whose positions and the one before them all hold zero would shift zero into zero,
+  // so its clock stays off and the line keeps exactly the values of a full shift.
+  for (genvar group = 0; group < (LENGTH - 1 + GROUP - 1) / GROUP; group++) begin : g_line
+    localparam int FIRST = group * GROUP + 1;
+    localparam int LAST = FIRST + GROUP - 1 < LENGTH - 1 ? FIRST + GROUP - 1 : LENGTH - 1;
+
+    logic                             group_clk;
+    logic [LAST:FIRST][TEMP_BITS-1:0] group_r;
+    logic [LAST:FIRST][TEMP_BITS-1:0] group_s;
+
+    thc_clock_gate u_gate (
+      .clk(clk),
+      .enable(line_shift & ~&line_zero[LAST:FIRST-1]),
+      .scan_en(scan_en),
+      .gated_clk(group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      group_r <= line_r[LAST-1:FIRST-1];
+      group_s <= line_s[LAST-1:FIRST-1];
+    end
+
+    assign line_r[LAST:FIRST] = group_r;
+    assign line_s[LAST:FIRST] = group_s;
   end
 
-  always_ff @(posedge line_energy_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      zero_count_energy <= '0;
-    end else begin
-      zero_count_energy <= input_energy_zero ? zero_count_energy + 1'b1 : '0;
+  for (genvar group = 0; group < (CENTRE + GROUP - 1) / GROUP; group++) begin : g_line_energy
+    localparam int FIRST = group * GROUP + 1;
+    localparam int LAST = FIRST + GROUP - 1 < CENTRE ? FIRST + GROUP - 1 : CENTRE;
+
+    logic                             group_clk;
+    logic [LAST:FIRST][TEMP_BITS-1:0] group_energy;
+
+    thc_clock_gate u_gate (
+      .clk(clk),
+      .enable(line_shift & ~&line_energy_zero[LAST:FIRST-1]),
+      .scan_en(scan_en),
+      .gated_clk(group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      group_energy <= line_energy[LAST-1:FIRST-1];
     end
+
+    assign line_energy[LAST:FIRST] = group_energy;
   end
 
   // Halo out, rows 0 and 7 from the pin register
   logic halo_up_clk;
   logic halo_dn_clk;
+  logic halo_up_zero;
+  logic halo_dn_zero;
 
   thc_clock_gate u_gate_halo_up (
     .clk(clk),
-    .enable(halo_up_load),
+    .enable(halo_up_load & ~(input_zero & halo_up_zero)),
     .scan_en(scan_en),
     .gated_clk(halo_up_clk)
   );
 
   thc_clock_gate u_gate_halo_dn (
     .clk(clk),
-    .enable(halo_dn_load),
+    .enable(halo_dn_load & ~(input_zero & halo_dn_zero)),
     .scan_en(scan_en),
     .gated_clk(halo_dn_clk)
   );
@@ -193,9 +227,25 @@ module thc_tile_window
     halo_up_out_s <= input_s;
   end
 
+  always_ff @(posedge halo_up_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      halo_up_zero <= 1'b0;
+    end else begin
+      halo_up_zero <= input_zero;
+    end
+  end
+
   always_ff @(posedge halo_dn_clk) begin
     halo_dn_out_r <= input_r;
     halo_dn_out_s <= input_s;
+  end
+
+  always_ff @(posedge halo_dn_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      halo_dn_zero <= 1'b0;
+    end else begin
+      halo_dn_zero <= input_zero;
+    end
   end
 
   // Halo in
