@@ -46,13 +46,28 @@ see nearly the same edge. The SRAM clocks may be taken early, since that helps b
 path and the hold at the macro inputs.
 
 The tree builder sees the clock gates and the tile clk pins as plain sinks and does not count
-the delay below them, so whole branches came out up to 0.8 ns apart. After the tree is built
-we therefore judge each clock gate by the flops below it and each tile by its pin arrival plus
-the insertion delay in its Liberty view (1.38 to 1.56 ns at the slow corner), and put a buffer
-in front of every branch that arrives more than 0.2 ns before the latest top register, one
-round at a time. In the run that introduced it (run table, top-skew trial) this brought the
-skew at the tree from 0.84 to 0.28 ns, and to 0.83 ns after global routing, which still misses
-the limit and is listed as open.
+the delay below them, so whole branches came out up to 0.8 ns apart. We therefore shape the tree
+in three steps around it.
+
+Before the tree is built, every clock gate that lies more than 100 um from the centre of its
+registers is moved there. The placer pulls a gate towards the logic of its enable, and the tree
+builder puts no buffer below a gate with a single register, so a gate left 1.2 mm from its flop
+gave that flop a clock slew of 1 ns. The SRAM clock pins and the ten registers on clk without a
+gate (the synchronizers and the reset release) are taken off the clk net at the same time. Left
+on it, those registers got a branch of their own, balanced against the tiles' insertion delay
+and about 0.8 ns later than every gated branch.
+
+Once the tree is built, the SRAM clock pins and the ungated registers are hung on the nearest
+clock net that feeds registers or gates and still has room under the kit's fanout limit of 8.
+Then we judge each clock gate by the flops below it, each hung register by itself, and each
+tile by its pin arrival plus the insertion delay in its Liberty view (about 1.4 to 1.6 ns at
+the slow corner). Every branch that arrives more than 0.2 ns before the latest top register
+gets a buffer in front of it, one round at a time, until none is left.
+
+The skew is measured on the routed layout by the flat timing check, over every clk flop of the
+top and the four tiles together. In run top-flow-16 it was 0.43 ns at the slow corner (0.26 ns
+from the 5th to the 95th percentile) and 0.20 ns at the fast corner, against the limit of
+0.7 ns. Before the ungated registers were hung (top-flow-15) it was 0.81 ns.
 
 hclk tree
 ~~~~~~~~~

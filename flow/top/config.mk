@@ -87,6 +87,10 @@ export TOP_FLOW_SDC = $(SDC_FILE)
 # The SRAM inputs need up to 1.05 ns of hold at the slow corner, so hold buffers are expected
 # there. The margin stays small to keep their count down.
 export HOLD_SLACK_MARGIN = 0.05
+# Sign-off extracts at the max RC corner, which read about 0.25 ns worse than the flow's nominal
+# extraction on the longest interpolator paths of top-flow-16 (+0.16 ns in the flow, -0.10 ns
+# at sign-off), so setup is repaired to a margin.
+export SETUP_SLACK_MARGIN = 0.2
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/antenna_diodes.tcl

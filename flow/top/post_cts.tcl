@@ -132,6 +132,8 @@ foreach pin $::ungated_clock_pins {
   }
   $pin connect $best
   lappend hung "[[$pin getInst] getName]/CLK"
+  puts [format "%s/CLK on %s, %.1f um from its feed" [[$pin getInst] getName] [$best getName] \
+    [ord::dbu_to_microns $best_distance]]
 }
 puts "Ungated clk registers hung on the register tree: [llength $hung]"
 
