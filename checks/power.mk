@@ -39,17 +39,24 @@ power-rtl:
 # Simulators
 # A gate-level simulator is built from copies of the netlists, so that a flow that rewrites
 # them while the check runs cannot pair activity with a different netlist.
+# The builds are marked recursive (+), so that Verilator's own make takes job slots from ours.
+# Without them it sees our job server in MAKEFLAGS, cannot reach it and compiles one file at a time.
 $(POWER_BUILD)/rtl/sim/obj/power_tb: design.json $(POWER_RTL) $(POWER_BENCH) $(POWER_SCRIPTS)
-	@checks/power.sh build rtl $(POWER_BUILD)/rtl/sim || { echo "CHECK power FAIL RTL simulator build"; exit 1; }
+	+@checks/power.sh build rtl $(POWER_BUILD)/rtl/sim || { echo "CHECK power FAIL RTL simulator build"; exit 1; }
 
 $(POWER_BUILD)/%/sim/obj/power_tb: $(POWER_BUILD)/%/netlists/thc_top.v $(POWER_BUILD)/%/netlists/thc_tile.v \
 		$(POWER_BENCH) $(POWER_SCRIPTS) checks/power_cells.sv
-	@checks/power.sh build gate $(POWER_BUILD)/$*/sim $(filter %.v,$^) \
+	+@checks/power.sh build gate $(POWER_BUILD)/$*/sim $(filter %.v,$^) \
 		|| { echo "CHECK power FAIL $* gate-level simulator build"; exit 1; }
 
-# Inputs are copied only when they differ, so that an unchanged netlist reruns nothing.
+# Inputs are copied only when they differ, so that an unchanged netlist reruns nothing. A
+# netlist given as a database is written out by OpenROAD first.
 POWER_COPY = test -f $(1) || { echo "CHECK power FAIL missing $(1)"; exit 1; }; \
 	mkdir -p $(dir $(2)) && { cmp -s $(1) $(2) || cp $(1) $(2); }
+POWER_NETLIST = $(if $(filter %.odb,$(1)), \
+	checks/power.sh netlist $(1) $(2).written || { echo "CHECK power FAIL netlist from $(1)"; exit 1; }; \
+	$(call POWER_COPY,$(2).written,$(2)), \
+	$(call POWER_COPY,$(1),$(2)))
 
 .PHONY: power-force
 power-force:
@@ -57,10 +64,10 @@ power-force:
 # variant, activity kind, simulator folder, top netlist, top parasitics, tile netlist, tile parasitics
 define power_variant
 $(POWER_BUILD)/$(1)/netlists/thc_top.v: power-force
-	@$$(call POWER_COPY,$(4),$$@)
+	@$$(call POWER_NETLIST,$(4),$$@)
 
 $(POWER_BUILD)/$(1)/netlists/thc_tile.v: power-force
-	@$$(call POWER_COPY,$(6),$$@)
+	@$$(call POWER_NETLIST,$(6),$$@)
 
 $(POWER_BUILD)/$(1)/netlists/thc_top.spef: power-force
 	@$$(call POWER_COPY,$(5),$$@)
@@ -92,7 +99,9 @@ $(POWER_BUILD)/$(1)/summary.log: $(addprefix $(POWER_BUILD)/$(1)/,$(addsuffix .p
 	@mv $$@.new $$@
 endef
 
-$(eval $(call power_variant,final,gate,final,$(POWER_RESULTS)/6_final.v,$(POWER_RESULTS)/6_final.spef,$(POWER_TILE_RESULTS)/6_final.v,$(POWER_TILE_RESULTS)/6_final.spef))
+# The final netlists are written from the databases, because the flow's netlists leave out
+# cells that the parasitics connect.
+$(eval $(call power_variant,final,gate,final,$(POWER_RESULTS)/6_final.odb,$(POWER_RESULTS)/6_final.spef,$(POWER_TILE_RESULTS)/6_final.odb,$(POWER_TILE_RESULTS)/6_final.spef))
 $(eval $(call power_variant,synth,gate,synth,$(POWER_RESULTS)/1_2_yosys.v,,$(POWER_TILE_RESULTS)/6_final.v,$(POWER_TILE_RESULTS)/6_final.spef))
 $(eval $(call power_variant,rtl,rtl,rtl,$(POWER_RESULTS)/1_2_yosys.v,,$(POWER_TILE_RESULTS)/6_final.v,$(POWER_TILE_RESULTS)/6_final.spef))
 

@@ -27,7 +27,14 @@ build() {
       cells="$KIT/sg13g2_stdcell/verilog/sg13g2_udp.v $KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
       ;;
     gate)
-      sources="$*"
+      # Antenna diodes and decaps have no output and no activity of their own, so they are
+      # left out of the simulation.
+      sources=""
+      for file in "$@"; do
+        [ -f "$file" ] || { echo "power.sh: missing $file" >&2; exit 1; }
+        grep -v -E '^ *sg13g2_(antennanp|decap_[0-9]+) [^;]*;$' "$file" > "$out/$(basename "$file")"
+        sources="$sources $out/$(basename "$file")"
+      done
       yosys -q -p "read_liberty -ignore_miss_func $KIT/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; write_verilog -noattr $out/cells.v" \
         > "$out/cells.log" 2>&1 || { echo "power.sh: cell models from Liberty failed" >&2; exit 1; }
       cells="$out/cells.v checks/power_cells.sv"
@@ -52,12 +59,44 @@ EOF
 
   local files
   files="$(for file in $cells $SRAM_MODELS $sources $(design_files bench); do realpath "$file"; done)"
-  verilator --binary --timing --trace-saif --trace-underscore -j 4 --timescale 1ns/1ps \
+  # Verilator 5.046 stops in V3Localize (AstVarRef not under function) on the routed netlists.
+  # The main evaluation file of the routed netlists is about 18 MB, which takes over 25 minutes
+  # to compile at -Os and under a minute at -O0.
+  verilator --binary --timing --trace-saif --trace-underscore -j 4 --timescale 1ns/1ps -fno-localize \
+    -MAKEFLAGS OPT_FAST=-O0 \
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
     -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
     --Mdir "$out/obj" --top-module power_tb -o power_tb \
     "$out/trace.vlt" $files "$PWD/checks/power_tb.sv" > "$out/build.log" 2>&1 \
     || { tail -30 "$out/build.log" >&2; echo "power.sh: build of $level failed" >&2; exit 1; }
+}
+
+# Netlist with every cell that has power data
+# The flow's netlist leaves out the antenna diodes and decaps, whose pins and leakage count. Fill
+# cells have neither signal pins nor leakage in the Liberty and are left out.
+netlist() {
+  local database=$1 verilog=$2
+  [ -f "$database" ] || { echo "power.sh: missing $database" >&2; exit 1; }
+  mkdir -p "$(dirname "$verilog")"
+  cat > "$verilog.tcl" <<EOF
+read_db $database
+set fills {}
+foreach instance [[ord::get_db_block] getInsts] {
+  set master [\$instance getMaster]
+  if {[\$master getType] eq "CORE_SPACER" && [string match sg13g2_fill_* [\$master getName]]} {
+    lappend fills [\$master getName]
+  }
+}
+set fills [lsort -unique \$fills]
+puts "left out: \$fills"
+write_verilog -remove_cells \$fills $verilog.new
+EOF
+  if ! openroad -no_splash -threads 2 -exit "$verilog.tcl" > "$verilog.log" 2>&1 || [ ! -s "$verilog.new" ]; then
+    tail -20 "$verilog.log" >&2
+    echo "power.sh: netlist from $database failed" >&2
+    exit 1
+  fi
+  mv "$verilog.new" "$verilog"
 }
 
 # Two runs of one test: the first finds the window and must pass, the second captures it.
@@ -70,14 +109,24 @@ capture() {
   [ -x "$binary" ] || { echo "power.sh: no simulator in $out" >&2; exit 1; }
 
   "$binary" +verilator+seed+1 "+test=$test" "+period_ns=$clk" > "$log" 2>&1 || true
-  if ! grep -q '^BENCH PASS' "$log" || grep -q 'BENCH FAIL' "$log"; then
-    echo "power.sh: run $test does not pass, see $log" >&2
-    exit 1
-  fi
   local from to
   from=$(awk '$1 == "FIGURE" && $2 == "window_start_ns" { print $3 }' "$log")
   to=$(awk '$1 == "FIGURE" && $2 == "window_end_ns" { print $3 }' "$log")
   [ -n "$from" ] && [ -n "$to" ] || { echo "power.sh: run $test prints no window" >&2; exit 1; }
+
+  # A run that fails only after its window still gives valid activity. The idle run does so on
+  # a netlist with scan chains, because its shift mode test after the window expects the RTL.
+  if ! grep -q '^BENCH PASS' "$log"; then
+    local late
+    late=$(awk -v to="$to" '/^ERROR / { if ($2 + 0 <= to + 0) early++; else late++ }
+      /^%(Error|Fatal)/ { early++ }
+      END { if (early == 0 && late > 0) print late }' "$log")
+    if ! grep -q '^BENCH FAIL' "$log" || [ -z "$late" ]; then
+      echo "power.sh: run $test does not pass, see $log" >&2
+      exit 1
+    fi
+    echo "power.sh: run $test fails after its window ($late errors after $to ns), see $log" >&2
+  fi
 
   "$binary" +verilator+seed+1 "+test=$test" "+period_ns=$clk" \
     "+power_dump=$saif.raw" "+power_from_ns=$from" "+power_to_ns=$to" > "${saif%.saif}.capture.log" 2>&1 || true
@@ -101,7 +150,8 @@ main() {
   case $command in
     build) build "$@" ;;
     capture) capture "$@" ;;
-    *) echo "usage: checks/power.sh build LEVEL OUT [NETLIST...] | capture OUT TEST SAIF" >&2; exit 2 ;;
+    netlist) netlist "$@" ;;
+    *) echo "usage: checks/power.sh build LEVEL OUT [NETLIST...] | capture OUT TEST SAIF | netlist ODB VERILOG" >&2; exit 2 ;;
   esac
 }
 

@@ -8,6 +8,7 @@ set limit(idle) 15.0
 set limit(partial) 55.0
 
 proc fail {message} {
+  catch {sta::redirect_string_end}
   puts "CHECK power FAIL $message"
   exit 1
 }
@@ -63,6 +64,27 @@ if {![info exists ::env(POWER_RUN)]} {
     }
     append line [format " %s=%.1f%%" $run $ratio($run)]
   }
+  # Units side by side
+  set units {}
+  foreach run $runs {
+    lappend units {*}[dict keys [dict get $result($run) units]]
+  }
+  puts [format "%-26s %10s %10s %10s %8s %10s %10s %10s" unit workload idle partial partial% "clock" sequential combinational]
+  foreach unit [lsort -unique $units] {
+    set row [format "%-26s" $unit]
+    foreach run $runs {
+      set value($run) [expr {[dict exists $result($run) units $unit total] ? [dict get $result($run) units $unit total] : 0.0}]
+      append row [format " %10.4f" [expr {$value($run) * 1e3}]]
+    }
+    append row [expr {$value(workload) > 0.0 ? [format " %7.1f%%" [expr {100.0 * $value(partial) / $value(workload)}]] : [format " %8s" -]}]
+    foreach class {clock sequential combinational} {
+      set part [expr {[dict exists $result(partial) units $unit $class] ? [dict get $result(partial) units $unit $class] : 0.0}]
+      append row [format " %10.4f" [expr {$part * 1e3}]]
+    }
+    puts $row
+  }
+  puts "(mW; the last three columns are the partial run)"
+
   if {[dict get $result(workload) estimate]} {
     append line " (estimate)"
   }
@@ -142,6 +164,36 @@ proc annotate_rtl {saif} {
   }
 }
 
+# Unit of a cell from its name, empty for a cell that the flow named after nothing
+# The delay buffers (delaybuf_*) that clock tree synthesis adds on the top's clocks belong to
+# the tree.
+proc named_unit {name scope} {
+  if {[regexp {^(clk(buf|load|pad)|delaybuf_)} $name]} {
+    if {[regexp {_(u_[a-z0-9_]+|g_[a-z_]+\[[0-9]+\])(\.|$)} $name -> unit]} {
+      return $unit
+    }
+    return "clock tree"
+  }
+  if {[regexp {^u_gate_} $name]} {
+    return $scope
+  }
+  if {[regexp {^(u_[a-z0-9_]+|g_[a-z_]+\[[0-9]+\])\.} $name -> unit]} {
+    return $unit
+  }
+  if {[regexp {\$_} $name]} {
+    return $scope
+  }
+  return ""
+}
+
+# Tile instance of a pin or cell, or top
+proc partition {name} {
+  if {[regexp {^(u_tile[0-9]+)/} $name -> tile]} {
+    return $tile
+  }
+  return top
+}
+
 # Owning instance, then the flattened net name inside it
 proc rtl_pins {path name} {
   set owner ""
@@ -218,18 +270,91 @@ if {[catch {
     fail "[llength $tiles] thc_tile instances in $top_netlist, expected 4"
   }
 
-  # The flow's antenna diodes are in the tile's parasitics but not in its netlist, which would
-  # give a warning for every net that they touch.
-  suppress_msg 1648 1650
-  if {$tile_spef ne ""} {
-    foreach tile $tiles {
-      read_spef -path [get_full_name $tile] $tile_spef
+  # Parasitics
+  # Every instance and net that the parasitics name must be in the netlists, else its load
+  # would be lost without more than a warning.
+  set missing 0
+  set spef_log {}
+  set parasitics {}
+  foreach tile $tiles {
+    lappend parasitics [get_full_name $tile] $tile_spef
+  }
+  lappend parasitics {} $top_spef
+  foreach {path spef} $parasitics {
+    if {$spef eq ""} {
+      continue
+    }
+    sta::redirect_string_begin
+    if {$path eq ""} {
+      read_spef $spef
+    } else {
+      read_spef -path $path $spef
+    }
+    set messages [sta::redirect_string_end]
+    foreach line [split $messages "\n"] {
+      if {[regexp {not found} $line]} {
+        incr missing
+        if {[llength $spef_log] < 10} {
+          lappend spef_log $line
+        }
+      }
     }
   }
-  if {$top_spef ne ""} {
-    read_spef $top_spef
+  if {$missing > 0} {
+    puts [join $spef_log "\n"]
+    fail "$run: $missing names in the parasitics are not in the netlists"
   }
-  report_parasitic_annotation
+
+  # A driver without parasitics is allowed only where its net has no load, as on the clock
+  # tree's dummy loads and unused input ports, or on a constant input port. A net that enters
+  # or leaves a tile is annotated in two parts, one from each file, so the driver's part lacks
+  # the loads on the other side of the tile boundary.
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set report [sta::redirect_string_end]
+  set bare {}
+  if {$top_spef ne "" && $tile_spef ne ""} {
+    set section ""
+    set driver ""
+    foreach line [split $report "\n"] {
+      set name [string trim $line]
+      if {[regexp {^Found [0-9]+ (partially )?unannotated} $name -> partly]} {
+        set section [expr {$partly eq "" ? "bare" : "partial"}]
+        continue
+      }
+      if {$name eq ""} {
+        continue
+      }
+      if {$section eq "partial"} {
+        if {![string match "  *" $line]} {
+          set driver $name
+        } elseif {[partition $name] eq [partition $driver]} {
+          lappend bare "$driver (load $name)"
+        }
+        continue
+      }
+      if {[get_ports -quiet $name] ne ""} {
+        if {[lsearch {scan_en test_mode} $name] >= 0} {
+          continue
+        }
+        set net [get_nets -quiet $name]
+      } else {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+          lappend bare $name
+          continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+      }
+      if {$net ne "" && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+        lappend bare $name
+      }
+    }
+  }
+  puts "parasitics: [string map {"\n" ", "} [regexp -all -inline {Found [^\n]*} $report]]"
+  if {[llength $bare] > 0} {
+    fail "$run: [llength $bare] loaded drivers without parasitics, first [lrange $bare 0 4]"
+  }
 
   # Clocks, as in the functional constraints
   create_clock -name clk -period 7.272 [get_ports clk]
@@ -291,6 +416,33 @@ if {[catch {
     set coverage [format "%.1f%% of pins, %d of %d registers (%.1f%%)" $annotated_pct $hits [llength $registers] $covered]
   }
   puts "annotated: $coverage"
+
+  # Gate-level activity must reach every pin but those of the antenna diodes, which are not
+  # simulated.
+  if {$activity_kind eq "gate"} {
+    sta::redirect_string_begin
+    report_activity_annotation -report_unannotated
+    set report [sta::redirect_string_end]
+    set silent {}
+    set listed 0
+    foreach line [split $report "\n"] {
+      set name [string trim $line]
+      if {$name eq "Unannotated pins:"} {
+        set listed 1
+        continue
+      }
+      if {!$listed || $name eq ""} {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      if {$pin eq "" || [get_property [get_cells -of_objects $pin] ref_name] ne "sg13g2_antennanp"} {
+        lappend silent $name
+      }
+    }
+    if {[llength $silent] > 0} {
+      fail "$run: [llength $silent] pins without activity, first [lrange $silent 0 4]"
+    }
+  }
   if {$covered < 50.0} {
     fail "$run: activity annotates only $coverage"
   }
@@ -318,7 +470,7 @@ if {[catch {
     if {[string match RM_IHPSG13_* [get_property $cell ref_name]]} {
       continue
     }
-    lappend leaf_power [list [lindex [sta::instance_power $cell $scene] 3] [get_full_name $cell] [get_property $cell ref_name]]
+    lappend leaf_power [list [lindex [sta::instance_power $cell $scene] 3] [get_full_name $cell] [get_property $cell ref_name] $cell]
   }
   puts "standard cells by partition:"
   set tile_sum 0.0
@@ -339,6 +491,111 @@ if {[catch {
   foreach entry [lrange [lsort -real -decreasing -index 0 $leaf_power] 0 19] {
     lassign $entry value name ref
     puts [format "  %-60s %-18s %s" $name $ref [watts $value]]
+  }
+
+  # Standard cells by unit and component
+  # A cell that synthesis or the flow named after its own register or branch goes to that unit.
+  # An unnamed cell goes to the unit of the cells that it drives, or failing that of the cell
+  # that drives it. The tiles share one map, made on the first tile.
+  set tile_prefix "[get_full_name [lindex $tiles 0]]/"
+  set owner [dict create]
+  set pending {}
+  set handle [dict create]
+  foreach entry $leaf_power {
+    set name [lindex $entry 1]
+    dict set handle $name [lindex $entry 3]
+    if {[regexp {^u_tile[0-9]+/(.*)$} $name -> local]} {
+      if {![string match $tile_prefix* $name]} {
+        continue
+      }
+      set scope thc_tile
+    } else {
+      set local $name
+      set scope thc_top
+    }
+    set unit [named_unit $local $scope]
+    if {$unit eq ""} {
+      lappend pending $name
+    } else {
+      dict set owner $name $unit
+    }
+  }
+  foreach direction {output input} {
+    set neighbours [dict create]
+    foreach name $pending {
+      set adjacent {}
+      foreach pin [get_pins -quiet -of_objects [dict get $handle $name] -filter "direction == $direction"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || $net eq "NULL"} {
+          continue
+        }
+        foreach other [get_pins -quiet -of_objects $net -filter "direction == [expr {$direction eq "output" ? "input" : "output"}]"] {
+          lappend adjacent [get_full_name [get_cells -of_objects $other]]
+        }
+      }
+      dict set neighbours $name $adjacent
+    }
+    set progress 1
+    while {$progress && [llength $pending] > 0} {
+      set progress 0
+      set left {}
+      foreach name $pending {
+        set votes [dict create]
+        foreach other [dict get $neighbours $name] {
+          if {[dict exists $owner $other]} {
+            dict incr votes [dict get $owner $other]
+          }
+        }
+        if {[dict size $votes] == 0} {
+          lappend left $name
+          continue
+        }
+        set unit [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+        dict set owner $name $unit
+        set progress 1
+      }
+      set pending $left
+    }
+  }
+
+  set breakdown [dict create]
+  foreach entry $leaf_power {
+    lassign $entry total name ref instance
+    set scope ""
+    set local $name
+    regexp {^(u_tile[0-9]+)/(.*)$} $name -> scope local
+    set key [expr {$scope eq "" ? $name : "$tile_prefix$local"}]
+    set unit [expr {[dict exists $owner $key] ? [dict get $owner $key] : "unattributed"}]
+    if {[string match sg13g2_decap_* $ref]} {
+      set unit decaps
+    }
+    if {$scope ne ""} {
+      set unit $scope/$unit
+    }
+    if {[regexp {lgcp} $ref] || [regexp {^(clk(buf|load|pad)|delaybuf_)} $local]} {
+      set class clock
+    } elseif {[regexp {^sg13g2_s?df} $ref]} {
+      set class sequential
+    } else {
+      set class combinational
+    }
+    lassign [sta::instance_power $instance $scene] internal switching leakage
+    foreach {field value} [list $class $total internal $internal switching $switching leakage $leakage total $total cells 1] {
+      if {![dict exists $breakdown $unit $field]} {
+        dict set breakdown $unit $field 0.0
+      }
+      dict set breakdown $unit $field [expr {[dict get $breakdown $unit $field] + $value}]
+    }
+  }
+  puts "standard cells by unit:"
+  puts [format "  %-26s %6s %10s %10s %10s %10s %10s %10s %10s" unit cells total clock sequential combinational internal switching leakage]
+  foreach unit [lsort [dict keys $breakdown]] {
+    set line [format "  %-26s %6d" $unit [expr {int([dict get $breakdown $unit cells])}]]
+    foreach field {total clock sequential combinational internal switching leakage} {
+      set value [expr {[dict exists $breakdown $unit $field] ? [dict get $breakdown $unit $field] : 0.0}]
+      append line [format " %10.4f" [expr {$value * 1e3}]]
+    }
+    puts $line
   }
 
   # Clock gates and the registers behind them
@@ -420,7 +677,7 @@ if {[catch {
     sequential [dict get $group_total sequential] combinational [dict get $group_total combinational] \
     clock [dict get $group_total clock] macros [dict get $group_total macros] \
     annotated $coverage activity "[file tail $activity] $from_ns-$to_ns ns" \
-    basis $basis estimate $estimate]
+    basis $basis estimate $estimate units $breakdown]
   close $channel
   puts "$run: standard cells [watts $cells], macros [watts [dict get $group_total macros]], annotated $coverage"
 } message]} {
