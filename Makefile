@@ -126,17 +126,21 @@ top-check-floorplan: top-place
 	CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_CONFIG=$(TOP_CONFIG) $(FLOORPLAN_CHECK)
 
 # Landing checks
-# The bench, mutants and the lock on both levels, both levels placed, their constraints held to
-# the limits by the early sign-off, and the floorplan and scan targets.
+# The bench, mutants, coverage and the lock on both levels run beside the flow, which places both
+# levels, holds their constraints to the limits by the early sign-off and checks the floorplan and
+# scan targets.
 CI_OUT := build/ci
-CI_JOBS ?= 12
+CI_JOBS ?= 6
 
-.PHONY: ci ci-signoff ci-early
-ci: ci-signoff ci-tile-place tile-check-floorplan top-check-floorplan ci-early
+.PHONY: ci ci-signoff ci-flow ci-early
+ci:
+	$(MAKE) --no-print-directory -j2 ci-signoff ci-flow
+
+ci-flow: ci-tile-place tile-check-floorplan top-check-floorplan ci-early
 
 ci-signoff:
-	$(SIGNOFF) run signoff/thc_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/thc_top -j $(CI_JOBS)
-	$(SIGNOFF) run signoff/thc_tile.toml --only lock,design,bench --out $(CI_OUT)/thc_tile -j 4
+	$(SIGNOFF) run signoff/thc_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/thc_top -j $(CI_JOBS)
+	$(SIGNOFF) run signoff/thc_tile.toml --only lock,design,bench,coverage --out $(CI_OUT)/thc_tile -j 4
 
 ci-early: tile-place top-place
 	$(SIGNOFF) run signoff/thc_tile.toml --early $(TILE_RESULTS)/3_place.odb --out $(CI_OUT)/early_thc_tile -j 4

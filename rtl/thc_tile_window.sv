@@ -274,6 +274,19 @@ module thc_tile_window
     below_s <= halo_dn_in_s;
   end
 
+  logic above_zero;
+  logic below_zero;
+
+  always_ff @(posedge halo_in_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      above_zero <= 1'b0;
+      below_zero <= 1'b0;
+    end else begin
+      above_zero <= ~|{halo_up_in_r, halo_up_in_s};
+      below_zero <= ~|{halo_dn_in_r, halo_dn_in_s};
+    end
+  end
+
   // Window of the node at position 9
   logic [TEMP_BITS-1:0] north_r;
   logic [TEMP_BITS-1:0] north_s;
@@ -293,8 +306,15 @@ module thc_tile_window
   assign east_r = east_edge ? '0 : line_r[EAST];
   assign east_s = east_edge ? '0 : line_s[EAST];
 
-  assign window_nonzero = |{line_r[WINDOW], line_s[WINDOW], line_energy[WINDOW],
-                            north_r, north_s, south_r, south_s, west_r, west_s, east_r, east_s};
+  // The window gate's enable is taken from the zero flags rather than from the data, because
+  // an OR over the whole window missed the gate's early clock at sign-off.
+  logic north_zero;
+  logic south_zero;
+
+  assign north_zero = north_edge ? above_zero : line_zero[WINDOW+1];
+  assign south_zero = south_edge ? below_zero : line_zero[WINDOW-1];
+  assign window_nonzero = ~&{line_zero[WINDOW], line_energy_zero[WINDOW], north_zero, south_zero,
+                             west_edge | line_zero[WEST], east_edge | line_zero[EAST]};
 
   // Neighbour sums and gradients
   logic window_clk;

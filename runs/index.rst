@@ -99,3 +99,12 @@ clock tree and routing, top clock skew trial, top after re-pipelining.
      - 0
      - 0
      - 
+   * - top-flow-16
+     - thc_top
+     - GDS, sign-off
+     - -0.099
+     - -0.194
+     - +0.009
+     - 0
+     - 0
+     - 579,969

@@ -51,3 +51,6 @@ export TILE_SDC = $(SDC_FILE)
 
 # Repair
 export HOLD_SLACK_MARGIN = 0.03
+# Sign-off extracts at the max RC corner and read the window gate's enable 0.39 ns later than
+# the flow did in tile-flow-5, so setup is repaired to a margin.
+export SETUP_SLACK_MARGIN = 0.15
