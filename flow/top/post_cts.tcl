@@ -252,14 +252,15 @@ for {set round 0} {$round < 20} {incr round} {
 }
 puts "Clock padding buffers: $padded"
 
-# Long configuration nets
-# The sweep sequencer's configuration nets cross the die to all four tiles, and their routed
-# load with the antenna diodes at the tile pins lies well above the estimate. Design repair
-# therefore runs here to reduced limits. The margins are set for this stage only, because at
-# placement the extra buffers pushed strip F past its utilization bound.
-set ::env(SLEW_MARGIN) 40
-set ::env(CAP_MARGIN) 30
-repair_design_helper
+# Long nets
+# The sweep sequencer's configuration nets cross the die to all four tiles, and its bank select
+# reaches the feeders across strip T. Their routed load, with the antenna diodes at the tile pins,
+# lies well above the estimate, and in top-flow-17 the bank select reached the displacement
+# feeder with a slew of 1.5 ns and missed setup by 0.6 ns at sign-off. Design repair therefore
+# runs here to reduced limits and puts a repeater at least every 600 um. The margins are set for
+# this stage only, because at placement the extra buffers pushed strip F past its utilization
+# bound.
+repair_design -slew_margin 40 -cap_margin 30 -max_wire_length 600 -verbose
 
 # Repair
 repair_timing_helper
