@@ -257,10 +257,11 @@ puts "Clock padding buffers: $padded"
 # reaches the feeders across strip T. Their routed load, with the antenna diodes at the tile pins,
 # lies well above the estimate, and in top-flow-17 the bank select reached the displacement
 # feeder with a slew of 1.5 ns and missed setup by 0.6 ns at sign-off. Design repair therefore
-# runs here to reduced limits and puts a repeater at least every 600 um. The margins are set for
+# runs here to reduced limits and puts a repeater at least every 1,200 um. The margins are set for
 # this stage only, because at placement the extra buffers pushed strip F past its utilization
-# bound.
-repair_design -slew_margin 40 -cap_margin 30 -max_wire_length 600 -verbose
+# bound. A repeater every 600 um took 1,193 buffers in top-flow-18, whose global route then
+# did not converge.
+repair_design -slew_margin 40 -cap_margin 30 -max_wire_length 1200 -verbose
 
 # Repair
 repair_timing_helper
