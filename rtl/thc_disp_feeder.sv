@@ -49,14 +49,22 @@ module thc_disp_feeder (
     .gated_clk(flags_clk)
   );
 
+  // The buffer select comes from the sweep sequencer at the west end of strip T and changes
+  // only at a step start, about twenty cycles before the sweep's first write. A copy taken
+  // while the sweep is active is therefore exact, and keeps the long wire out of the write
+  // request and address logic.
+  logic write_buffer_held;
+
   always_ff @(posedge flags_clk or negedge rst_n) begin
     if (!rst_n) begin
       gather_valid <= 1'b0;
       pair_valid <= 1'b0;
       write_node <= '0;
+      write_buffer_held <= 1'b1;
     end else begin
       gather_valid <= feed_out_valid;
       pair_valid <= gather_valid;
+      write_buffer_held <= write_buffer;
       if (gather_valid) begin
         write_node <= write_node + 8'd1;
       end
@@ -140,7 +148,7 @@ module thc_disp_feeder (
     logic write_request;
     logic read_request;
 
-    assign write_request = pair_valid & (write_buffer == BUFFER);
+    assign write_request = pair_valid & (write_buffer_held == BUFFER);
     assign read_request = read_valid & (read_buffer == BUFFER);
 
     thc_clock_gate u_gate_port (
