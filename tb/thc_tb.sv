@@ -553,6 +553,9 @@ module thc_tb;
       if (shot_out_valid !== 1'b0) begin
         fail("shot_out_valid not low while rst_n is low");
       end
+      if (shot_out_data !== '0) begin
+        fail($sformatf("shot_out_data 0x%018h not cleared while rst_n is low", shot_out_data));
+      end
       if (running) begin
         compute_resets++;
       end
@@ -1554,6 +1557,211 @@ module thc_tb;
     source.d_hi = 255;
     source_full(1);
     wait_steps(7);
+    check_status();
+
+    source_off();
+    update_edges();
+  endtask
+
+  // Rounding edges of S'
+  //
+  // Each unit is a west node W, a cold probe node P and an east node E on one row, with an
+  // optional helper node north of E. The sum of E sits next to the rounding edge of S', and
+  // the S' of W leaves the gradient at P one LSB short of a step in the correction of a shot
+  // placed exactly on P. An error of S' at E in the unit's direction then moves that shot.
+  typedef struct {
+    int west;
+    int east;
+    int helper;
+    int direction;
+  } edge_unit_t;
+
+  // Correction of a shot that sits exactly on a node with this gradient
+  function automatic longint node_offset(int gain, int gradient);
+    return rnd(longint'(displacement(12'(gain), longint'(gradient), 0)), 2);
+  endfunction
+
+  // W keeps its own sum at least 1024 away from the rounding edge, so the same error there
+  // cannot cancel the step at E.
+  function automatic bit west_partner(thc_set_t set, int gain, int east_new, int direction, output int west);
+    int west_new;
+    int scale;
+    int fraction;
+    int guess;
+    scale = 4096 - int'(set.k_s) - 4 * int'(set.a_s);
+    for (int gradient = 1; gradient <= east_new; gradient++) begin
+      if (node_offset(gain, gradient) == node_offset(gain, gradient + direction)) begin
+        continue;
+      end
+      west_new = east_new - gradient;
+      if (west_new == 0) begin
+        west = 0;
+        return 1;
+      end
+      guess = west_new * 4096 / scale;
+      for (int value = guess - 2; value <= guess + 2; value++) begin
+        fraction = (scale * value + 2048) % 4096;
+        if (value > 0 && value < 32768 && fraction >= 1024 && fraction < 3072
+            && update_s(set, value, value, 0) == 16'(west_new)) begin
+          west = value;
+          return 1;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  // Decay alone: the product k_S S of E is exactly on the half, or one set bit above it,
+  // for each bit from 0 to 10.
+  function automatic bit decay_unit(thc_set_t set, int gain, int index, output edge_unit_t unit);
+    int target;
+    target = (index == 0) ? 2048 : 2048 + (1 << (index - 1));
+    unit.helper = 0;
+    unit.direction = (index == 0) ? -1 : 1;
+    for (int value = 1; value < 32768; value++) begin
+      if ((int'(set.k_s) * value) % 4096 == target) begin
+        unit.east = value;
+        if (west_partner(set, gain, int'(update_s(set, value, value, 0)), unit.direction, unit.west)) begin
+          return 1;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  // Diffusion alone, with an odd a_S: the helper puts the sum of E within slack of the
+  // rounding edge, on either side. The slack varies the low bits of the Laplacian, which an
+  // exact edge would fix.
+  function automatic bit diffusion_unit(thc_set_t set, int gain, bit above, int slack, output edge_unit_t unit);
+    int scale;
+    int inverse;
+    int residue;
+    int east_new;
+    scale = 4096 - 4 * int'(set.a_s);
+    inverse = 0;
+    for (int n = 1; n < 4096; n += 2) begin
+      if ((int'(set.a_s) * n) % 4096 == 1) begin
+        inverse = n;
+      end
+    end
+    unit.direction = above ? 1 : -1;
+    repeat (200) begin
+      unit.east = $urandom_range(20000, 2000);
+      residue = ((above ? 2047 - slack : 2048 + slack) - (scale * unit.east) % 4096 + 4096) % 4096;
+      unit.helper = (residue * inverse) % 4096 + 4096 * $urandom_range(5);
+      east_new = int'(update_s(set, unit.east, unit.east, unit.helper));
+      if (inverse != 0 && west_partner(set, gain, east_new, unit.direction, unit.west)) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Settles R = S = value on every node by half coupling from a cold grid, runs one sweep
+  // with the set under test, freezes the grid with the readout gain, and sends a shot to
+  // every probe node. Units sit on rows 2 and 5 of each band, helpers on rows 1 and 4, and
+  // a lone hot node on row 7 with probes on both sides.
+  task automatic edge_sweep(thc_set_t sweep, int gain, edge_unit_t units [$], int spacing, int hot,
+                            ref int probe_row [$], ref int probe_column [$]);
+    int row;
+    int column;
+    int energy;
+    int node_row [$];
+    int node_column [$];
+    int node_value [$];
+
+    probe_row.delete();
+    probe_column.delete();
+    for (int t = 0; t < 4; t++) begin
+      foreach (units[n]) begin
+        row = 8 * t + ((n < 32 / spacing) ? 2 : 5);
+        column = spacing * (n % (32 / spacing));
+        node_row.push_back(row);
+        node_column.push_back(column);
+        node_value.push_back(units[n].west);
+        node_row.push_back(row);
+        node_column.push_back(column + 2);
+        node_value.push_back(units[n].east);
+        node_row.push_back(row - 1);
+        node_column.push_back(column + 2);
+        node_value.push_back(units[n].helper);
+        probe_row.push_back(row);
+        probe_column.push_back(column + 1);
+      end
+      node_row.push_back(8 * t + 7);
+      node_column.push_back(16);
+      node_value.push_back(hot);
+      probe_row.push_back(8 * t + 7);
+      probe_column.push_back(15);
+      probe_row.push_back(8 * t + 7);
+      probe_column.push_back(17);
+    end
+
+    apply_set(make_set(0, 0, 0, 4095, 4095, 4095, STEP_MIN, 0));
+    wait_cold(10);
+    apply_set(make_set(0, 0, 2048, 0, 0, gain, 640, 0));
+    wait_cycle(next_start() + 20);
+    foreach (node_value[n]) begin
+      energy = 2 * node_value[n];
+      if (energy >= 4094) begin
+        send_shot(make_shot(node_column[n] * 32768, node_row[n] * 32768, 4094, energy / 4094, 1), cycle);
+      end
+      if (energy % 4094 != 0) begin
+        send_shot(make_shot(node_column[n] * 32768, node_row[n] * 32768, energy % 4094, 1, 1), cycle);
+      end
+    end
+    wait_steps(4);
+    foreach (node_value[n]) begin
+      if (tracks[0].model.s[node_row[n]][node_column[n]] != 16'(node_value[n])) begin
+        fail($sformatf("bench: node (%0d, %0d) did not settle at %0d", node_row[n], node_column[n], node_value[n]));
+      end
+    end
+
+    // The sweep under test, then a set that keeps the grid as it is
+    apply_set(sweep);
+    apply_set(make_set(0, 0, 0, 0, 0, gain, STEP_MIN, 0));
+    wait_steps(2);
+    foreach (probe_row[n]) begin
+      send_shot(make_shot(probe_column[n] * 32768, probe_row[n] * 32768, 100, 100, 0), cycle);
+    end
+    wait_steps(2);
+  endtask
+
+  task automatic update_edges();
+    thc_set_t decay;
+    thc_set_t diffusion;
+    edge_unit_t unit;
+    edge_unit_t units [$];
+    int probe_row [$];
+    int probe_column [$];
+
+    decay = make_set(0, 0, 0, 0, 2485, 0, STEP_MIN, 0);
+    for (int n = 0; n < 12; n++) begin
+      if (!decay_unit(decay, 4095, n, unit)) begin
+        fail($sformatf("bench: no decay unit for case %0d", n));
+      end
+      units.push_back(unit);
+    end
+    edge_sweep(decay, 4095, units, 3, 30000, probe_row, probe_column);
+
+    // Sweeps that change S alone are not steady
+    apply_set(make_set(0, 0, 0, 0, 512, 4095, STEP_MIN, 0));
+    wait_steps(5);
+    foreach (probe_row[n]) begin
+      send_shot(make_shot(probe_column[n] * 32768, probe_row[n] * 32768, 100, 100, 0), cycle);
+    end
+    wait_steps(2);
+    check_status();
+
+    diffusion = make_set(0, 693, 0, 0, 0, 0, STEP_MIN, 0);
+    units.delete();
+    for (int n = 0; n < 16; n++) begin
+      if (!diffusion_unit(diffusion, 4095, n % 2 == 1, $urandom_range((1 << (n / 2)) - 1), unit)) begin
+        fail($sformatf("bench: no diffusion unit for case %0d", n));
+      end
+      units.push_back(unit);
+    end
+    edge_sweep(diffusion, 4095, units, 4, 30000, probe_row, probe_column);
     check_status();
   endtask
 
