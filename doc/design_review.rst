@@ -192,3 +192,13 @@ These were found by reasoning or by probes and have no fix yet.
   tile 1 to tile 2 is the worst hold path in flat timing. Only the flat check sees it.
 - Mutants that survive the testbench are listed in the pending list of the sign-off
   configuration with their names.
+- Partial-load power rests on cold nodes. Rounding half up keeps an isolated value below
+  2048 / k_R from ever decaying, so with the weak decay of the testbench (k_R = 30, k_S = 20)
+  small residues spread over the whole grid. At the end of the partial run's 36 steps, 80%,
+  84%, 77% and 16% of the nodes of bands 0 to 3 were nonzero and still rising, so a longer
+  window reads a higher ratio than the one measured.
+- The displacement feeder keeps a copy of the buffer select that it refreshes while a sweep is
+  active. This is exact only while the first displacement write of a sweep comes at least two
+  cycles after the step start (it comes about twenty cycles after).
+- The flow's nominal extraction reads long nets with slow edges 0.3 to 0.5 ns faster than the
+  max RC extraction of sign-off, so a path that the flow closes can still miss at sign-off.

@@ -2,9 +2,11 @@ Run table
 =========
 
 One line per decisive run. Slack figures are at the slow corner for setup and the worst corner
-for hold, from the flow's own reports unless the record says otherwise. Records: first
-synthesis and the tile count, tile placement and routing, top first placement, top scan,
-clock tree and routing, top clock skew trial, top after re-pipelining.
+for hold, from the flow's own reports, except in runs whose stage names a sign-off run, where
+they are sign-off's. Records: first synthesis and the tile count, tile placement and routing,
+top first placement, top scan, clock tree and routing, top clock skew trial, top after
+re-pipelining, first sign-off runs of both levels. ``signoff.csv`` holds the figures that
+``signoff run --record`` wrote for the layouts in the last rows.
 
 .. list-table::
    :header-rows: 1
@@ -108,3 +110,48 @@ clock tree and routing, top clock skew trial, top after re-pipelining.
      - 0
      - 0
      - 579,969
+   * - tile-flow-5
+     - thc_tile
+     - GDS, sign-off
+     - -0.282
+     - -0.282
+     - +0.018
+     - 0
+     - 0
+     - 300,989
+   * - tile-flow-6
+     - thc_tile
+     - GDS, sign-off
+     - +0.183
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 298,716
+   * - top-flow-17
+     - thc_top
+     - GDS, sign-off timing
+     - -0.605
+     - -7.353
+     - +0.019
+     - 0
+     - 
+     - 
+   * - top-flow-18
+     - thc_top
+     - global route, stopped
+     - 
+     - 
+     - 
+     - not converging
+     - 
+     - 
+   * - top-flow-19
+     - thc_top
+     - GDS, sign-off timing
+     - -0.665
+     - -9.367
+     - 
+     - 0
+     - 0
+     - 
