@@ -151,9 +151,9 @@ ci-early: tile-place top-place
 -include checks/power.mk
 
 # Hand-off views
-# GDS, abstract, netlist and parasitics of the routed top, a Liberty view for each of the slow and
-# fast corners (one session each), the constraints of both modes with the port budgets as numbers,
-# and the power figures.
+# GDS and abstract of the routed top, netlists and parasitics of the top and the tile, a Liberty
+# view of the top for each of the slow and fast corners (one session each), the constraints of
+# both modes with the port budgets as numbers, and the power figures.
 HANDOFF_DIR := build/handoff
 HANDOFF_CORNERS = slow fast
 HANDOFF_ENV = TOP_RESULTS=$(TOP_RESULTS) TILE_VIEWS=$(TILE_VIEWS) HANDOFF_DIR=$(HANDOFF_DIR) FLOW_HOME=$(FLOW_HOME)
@@ -169,9 +169,13 @@ handoff: top-final tile-abstract
 		$(HANDOFF_ENV) TOP_MODE=$$mode openroad -no_splash -threads 4 -exit flow/top/write_sdc.tcl \
 			> $(HANDOFF_DIR)/sdc_$$mode.log 2>&1 || exit 1; \
 	done
+	NETLIST_ODB=$(TOP_RESULTS)/6_final.odb NETLIST_OUT=$(HANDOFF_DIR)/thc_top.v \
+		openroad -no_splash -threads 2 -exit flow/write_netlist.tcl > $(HANDOFF_DIR)/netlist_top.log 2>&1
+	NETLIST_ODB=$(TILE_RESULTS)/6_final.odb NETLIST_OUT=$(HANDOFF_DIR)/thc_tile.v \
+		openroad -no_splash -threads 2 -exit flow/write_netlist.tcl > $(HANDOFF_DIR)/netlist_tile.log 2>&1
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF_DIR)/thc_top.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF_DIR)/thc_top.v
 	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF_DIR)/thc_top.spef
+	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF_DIR)/thc_tile.spef
 	$(MAKE) --no-print-directory check-power; \
 	test -f $(POWER_BUILD)/final/summary.log && cp $(POWER_BUILD)/final/summary.log $(HANDOFF_DIR)/power.txt
 	@ls -l $(HANDOFF_DIR)

@@ -65,8 +65,8 @@ the slow corner). Every branch that arrives more than 0.2 ns before the latest t
 gets a buffer in front of it, one round at a time, until none is left.
 
 The skew is measured on the routed layout by the flat timing check, over every clk flop of the
-top and the four tiles together. In run top-flow-16 it was 0.43 ns at the slow corner (0.26 ns
-from the 5th to the 95th percentile) and 0.20 ns at the fast corner, against the limit of
+top and the four tiles together. In run top-flow-20 it was 0.53 ns at the slow corner (0.37 ns
+from the 5th to the 95th percentile) and 0.30 ns at the fast corner, against the limit of
 0.7 ns. Before the ungated registers were hung (top-flow-15) it was 0.81 ns.
 
 hclk tree

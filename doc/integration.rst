@@ -21,11 +21,15 @@ Views
    * - Liberty
      - Timing model at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C)
    * - Netlist
-     - Verilog netlist of thc_top, with the tiles as instances of thc_tile
+     - Verilog netlists of thc_top, with the tiles as instances of thc_tile, and of thc_tile.
+       Both keep every cell but the fill, so the antenna diodes that the parasitics name are there
    * - SPEF
      - Extracted parasitics of thc_top and of thc_tile
    * - SDC
      - One file per mode, func and shift
+
+``make handoff`` writes all of them to ``build/handoff/``. The constraints there have the port
+budgets of the built tree written out as numbers.
 
 The kit characterizes its fast SRAM models at 1.32 V and -55 C, and its fast standard cells at
 1.32 V and -40 C. The fast corner uses the two as supplied. The three power figures (full
