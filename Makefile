@@ -136,7 +136,10 @@ CI_JOBS ?= 6
 ci:
 	$(MAKE) --no-print-directory -j2 ci-signoff ci-flow
 
-ci-flow: ci-tile-place tile-check-floorplan top-check-floorplan ci-early
+# The flow steps run one after the other, since the top's tile views start a make of their own
+# in the tile's build folder.
+ci-flow:
+	$(MAKE) --no-print-directory -j1 ci-tile-place tile-check-floorplan top-check-floorplan ci-early
 
 ci-signoff:
 	$(SIGNOFF) run signoff/thc_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/thc_top -j $(CI_JOBS)
