@@ -59,10 +59,11 @@ EOF
 
   local files
   files="$(for file in $cells $SRAM_MODELS $sources $(design_files bench); do realpath "$file"; done)"
-  # Verilator 5.046 stops in V3Localize (AstVarRef not under function) on the routed netlists.
-  # The main evaluation file of the routed netlists is about 18 MB, which takes over 25 minutes
-  # to compile at -Os and under a minute at -O0.
-  verilator --binary --timing --trace-saif --trace-underscore -j 4 --timescale 1ns/1ps -fno-localize \
+  # Verilator 5.046 stops in V3Localize (AstVarRef not under function) on the routed netlists,
+  # and with that pass off it still crashed in a later one on top-flow-20, so its optimisations
+  # are off (-O0). The main evaluation file of the routed netlists is about 18 MB, which takes
+  # over 25 minutes to compile at -Os and under a minute at -O0.
+  verilator --binary --timing --trace-saif --trace-underscore -j 4 --timescale 1ns/1ps -fno-localize -O0 \
     -MAKEFLAGS OPT_FAST=-O0 \
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
     -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \

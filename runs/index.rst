@@ -155,3 +155,12 @@ re-pipelining, first sign-off runs of both levels. ``signoff.csv`` holds the fig
      - 0
      - 0
      - 
+   * - top-flow-20
+     - thc_top
+     - GDS, sign-off
+     - -0.013
+     - -0.013
+     - -0.018
+     - 0
+     - 0
+     - 587,838

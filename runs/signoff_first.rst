@@ -106,6 +106,58 @@ its way across strip T. It changes only at a step start, about twenty cycles bef
 sweep's first displacement write, so the displacement feeder now keeps its own copy, taken
 while the sweep is active (``top-flow-20``).
 
+tile-flow-6 and top-flow-20
+---------------------------
+
+``tile-flow-6`` is the tile with the window gate enabled from the zero flags. Its sign-off run
+with the final bench (``build/so/tile6b``) ends in::
+
+    SIGNOFF PASS thc_tile: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tile-flow-5
+     - tile-flow-6
+   * - Setup slack, slow
+     - -0.282 ns
+     - +0.183 ns
+   * - Hold slack, fast
+     - +0.018 ns
+     - +0.039 ns
+   * - Utilization
+     - 59.1%
+     - 58.7%
+   * - Static IR drop
+     - 
+     - 0.14% (limit 1%)
+   * - Mutants caught
+     - 
+     - 30 of 30
+   * - Line and branch coverage
+     - 
+     - 100% and 100%
+
+``top-flow-20`` is the top with the displacement feeder's own copy of the buffer select, placed
+with the views of ``tile-flow-6``. Its sign-off run (``build/so/top20``, with ``--record``) misses
+little::
+
+    fail setup/func/slow_1p08V_125C: -0.013475 ns (at least 0), g_state[2].u_state_feeder.capture[34]$_DFF_P_/Q
+      to g_state[2].u_state_feeder.u_gate_feed_data.u_cell/GATE; 1 of 10167 endpoints miss
+    fail hold/func/fast_1p32V_m40C: -0.01786 ns (at least 0), u_interp.ring[280]$_DFF_P_/Q
+      to g_state[3].u_state_feeder.capture[16]$_DFF_P_/SCD; 1 of 10041 endpoints miss
+    fail slew/func/slow_1p08V_125C: 1 pins over; worst u_sram_s0.u_macro/A_ADDR[6] 0.8528 ns (at most 0.5952)
+    fail capacitance/func/slow_1p08V_125C: 3 pins over; worst g_state[1].u_state_feeder.capture[41]$_DFF_P_/Q
+      364.1 fF (at most 300)
+
+The setup miss and the overloaded flops are the state feeders' capture registers, whose outputs
+now also feed the zero test of the feed register. The hold miss is a scan shift path. Gate-level
+simulation passes on both netlists with the final bench (24 of 24), as do mutants (28 of 30),
+coverage, equivalence, crossings, IR drop, LVS and antenna. Flat timing over both levels gives
+setup -0.028 ns, hold -0.051 ns and a skew of 0.527 ns at slow. No later top run fits in this
+pass, so these misses stand in ``signoff/pending``.
+
 An ECO that repaired hold on the routed database and routed only the changed nets again was tried
 on ``top-flow-16``. The router stopped reading the existing wires with ``DRT-1010 Unsupported
 non-orthogonal wire`` on twelve nets at the tile pins, so no ECO stage is in the flow.

@@ -26,6 +26,7 @@ name = "thc_tile"
 lef = "build/thc_tile/results/thc_tile.lef"
 gds = "build/thc_tile/results/6_final.gds"
 lib = { slow = "build/thc_tile/results/thc_tile_slow.lib", fast = "build/thc_tile/results/thc_tile_fast.lib", typical = "build/thc_tile/results/thc_tile_typ.lib" }
+report = "build/signoff/thc_tile/report.json"
 
 # hresetn is released synchronously to hclk, so it is timed with the AHB-Lite inputs
 [[timing.port]]
