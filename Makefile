@@ -179,8 +179,8 @@ handoff: top-final tile-abstract
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF_DIR)/thc_top.gds
 	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF_DIR)/thc_top.spef
 	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF_DIR)/thc_tile.spef
-	$(MAKE) --no-print-directory check-power; \
-	test -f $(POWER_BUILD)/final/summary.log && cp $(POWER_BUILD)/final/summary.log $(HANDOFF_DIR)/power.txt
+	-$(MAKE) --no-print-directory check-power > $(HANDOFF_DIR)/power.txt 2>&1
+	grep -q '^partial / workload: ' $(HANDOFF_DIR)/power.txt
 	@ls -l $(HANDOFF_DIR)
 
 # Full sign-off

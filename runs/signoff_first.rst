@@ -158,6 +158,42 @@ coverage, equivalence, crossings, IR drop, LVS and antenna. Flat timing over bot
 setup -0.028 ns, hold -0.051 ns and a skew of 0.527 ns at slow. No later top run fits in this
 pass, so these misses stand in ``signoff/pending``.
 
+Power on top-flow-20 and tile-flow-6
+------------------------------------
+
+``make check-power`` on the routed netlists with their parasitics, typical corner, activity from
+gate-level simulation of the bench's runs::
+
+    run        standard cells     sequential  combinational          clock         macros
+    workload       177.962 mW      65.325 mW      28.703 mW      83.938 mW      38.137 mW
+    idle            18.534 mW       1.230 mW       0.322 mW      16.985 mW       2.559 mW
+    partial        104.785 mW      35.662 mW      13.952 mW      55.179 mW      27.988 mW
+    idle / workload: 10.4% (limit 15%)
+    partial / workload: 58.9% (limit 55%)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-flow-15, tile-flow-4
+     - top-flow-20, tile-flow-6
+   * - Partial load, share of full load
+     - 61.1%
+     - 58.9%
+   * - Tile 3 delay line at partial load, share of its full-load power
+     - 76%
+     - 13%
+   * - Tile 0 delay line at partial load
+     - 91%
+     - 72%
+   * - Top clock tree, at every load
+     - 9.9 mW
+     - 10.7 mW
+
+The pairs of positions took the delay line down where the grid is cold (tile 3), but 77% to 84%
+of the nodes of bands 0 to 2 hold small residues by the end of the run, so their tiles still
+run at about 70% of full load. The partial-load target stays open.
+
 An ECO that repaired hold on the routed database and routed only the changed nets again was tried
 on ``top-flow-16``. The router stopped reading the existing wires with ``DRT-1010 Unsupported
 non-orthogonal wire`` on twelve nets at the tile pins, so no ECO stage is in the flow.

@@ -8,56 +8,77 @@ every two cycles at 137.5 MHz. It is built on IHP SG13G2 with ten single-port SR
 
 ![Routed top level with its four tiles and ten SRAMs](runs/img/thc_top_routed.png)
 
-*Routed top, run top-flow-13: SRAM rows in yellow, the four tiles along the south.*
+*Routed top, run top-flow-20: the SRAM rows in yellow, strip T between them, strip F under the state row, the four tiles along the south and the shot outputs in the east column.*
 
 The documents are in `doc/`: the specification, the interface, the floorplan, clocking and test,
 the integration notes and the design review table. Run records are in `runs/`.
 
 ## Targets and results
 
+Timing figures are from `signoff run` (extracted parasitics, 5% on-chip variation) unless the
+row says otherwise. Power figures are from the project's own check on the routed netlists at
+the typical corner.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compute clock, tile, slow corner | 137.5 MHz (7.272 ns) | routed setup slack +0.08 ns (flow report) | `tile-flow-4` |
-| Compute clock, top, slow corner | 137.5 MHz | placed WNS -0.14 ns; routed +0.001 ns (flow report) | `top-flow-14`, `top-flow-15` |
-| Hold | 0 ns | tile +0.024 ns (sign-off); top -0.21 ns (flow report) | `tile-flow-3`, `top-flow-15` |
+| Compute clock, tile, slow corner | 137.5 MHz (7.272 ns) | setup slack +0.183 ns | `tile-flow-6` |
+| Compute clock, top, slow corner | 137.5 MHz | setup slack -0.013 ns, one endpoint | `top-flow-20` |
+| Hold, fast corner | 0 ns at least | tile +0.039 ns; top -0.018 ns, one scan shift endpoint | `tile-flow-6`, `top-flow-20` |
+| Flat timing over both levels (own check) | setup and hold met | setup -0.028 ns, hold -0.051 ns | `top-flow-20` with `tile-flow-6` |
+| Skew, compute domain (own check, flat) | 0.7 ns at most | 0.527 ns at slow, 0.301 ns at fast | `top-flow-20` with `tile-flow-6` |
 | Shot rate | one per 2.0 cycles | 2.0 | bench `workload` |
 | Shot latency | 12 cycles at most | 12 | bench, all runs |
-| Sweep length | 300 cycles at most | 286 | bench `workload` (SWEEP register) |
-| Tile utilization | 58% | 57.9% routed | `tile-flow-4` |
-| Outline | 3.5:1 | 3902.4 x 1115.0 um, 3.50:1 | `top-flow-2` |
-| Channels between tiles | 30 um at most | 29.76 um | `top-flow-2` |
-| Global-route overflow, router violations | 0 | 0 and 0 at both levels | `tile-flow-3`, `top-flow-13` |
-| Skew, compute domain | 0.7 ns | 0.83 ns at global route | `top-skew` |
-| Flops behind clock gates | 90% at least | 99.8% of the whole design | own check on `top-flow-13` |
-| Static IR drop, tile | 1% | passes sign-off | `tile-flow-3` |
-| Static IR drop, top | 2% | not measured by sign-off yet | |
-| Idle power | 15% of full load at most | 3.4% (estimate) | `power-synth` |
-| Partial-load power | 55% of full load at most | 66.4% (estimate, before the tile's zero hold) | `power-synth` |
+| Sweep length | 300 cycles at most | 286 | bench `workload` |
+| Tile utilization | 58% | 58.7% routed | `tile-flow-6` |
+| Outline | 3.5:1 | 3902.4 x 1115.0 um, 3.50:1 | `top-flow-20` |
+| Channels between tiles | 30 um at most | 29.76 um | `top-flow-20` |
+| Global-route overflow, router violations | 0 | 0 and 0 at both levels | `tile-flow-6`, `top-flow-20` |
+| Flops behind clock gates (own check) | 90% at least | 99.8% of the whole design, 99.5% at the worst level | `top-flow-20` with `tile-flow-6` |
+| Static IR drop, tile | 1% | 0.14% | `tile-flow-6` |
+| Static IR drop, top | 2% | 0.16% | `top-flow-20` |
+| DRC and LVS | clean | clean at both levels (the top with the tiles and SRAMs as black boxes) | `tile-flow-6`, `top-flow-20` |
+| Mutants caught | 85% at least | top 28 of 30, tile 30 of 30 | bench, RTL of `top-flow-20` |
+| Idle power (own check) | 15% of full load at most | 10.4% (18.5 of 178.0 mW, typical corner) | `top-flow-20` with `tile-flow-6` |
+| Partial-load power (own check) | 55% of full load at most | 58.9% (104.8 mW) | `top-flow-20` with `tile-flow-6` |
 
-The design is not signed off. The open items are listed in `signoff/pending`.
+The design is not signed off. The tile gives SIGNOFF PASS (`tile-flow-6`). The top
+(`top-flow-20`) misses one setup and one hold endpoint by less than 20 ps, one SRAM input slew
+and three capture flops over their load, and the project's own flat timing and partial-load
+power checks fail. Each miss stands in `signoff/pending` with its figure and cause. Not run on
+the top: the kit's antenna deck in the stricter form that counts diodes, so nets into the tiles,
+whose abstract has no antenna data, rest on the diodes placed at every tile input.
+
+## RTL freeze
+
+The RTL is frozen at commit ae1e5f4 ("Displacement feeder: buffer select registered next to its
+ports"). From there on CI also runs coverage.
 
 ## Tools
 
 The project needs the tools installed on the build machine: `signoff` (the project's sign-off
 command; only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with OpenROAD and
-Yosys (read_slang), Verilator, Icarus Verilog, KLayout and the IHP SG13G2 PDK in `$PDK_ROOT`.
-The build writes to `build/`, which may be a link to a cache folder.
+Yosys (read_slang), Verilator, Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`) and
+the IHP SG13G2 PDK in `$PDK_ROOT`. The build writes to `build/`, which may be a link to a cache
+folder.
 
 ## Test command
 
     make ci
 
-It runs the lock, design, bench and mutant checks of `signoff` on both levels, the tile and the
-top through global placement with their placement checks, the floorplan and scan check on both
-placed databases, and `signoff run --early` on both levels. `.ci/run` calls it. On a clean
-checkout it takes about 30 minutes on this machine, longer than the 20 aimed at, because the top
-is placed with the views of the routed tile.
+It runs the lock, design, bench, mutant and coverage checks of `signoff` on both levels beside
+the flow, which takes the tile and the top through global placement with their placement
+checks, runs the floorplan and scan check on both placed databases, and `signoff run --early`
+on both levels. `.ci/run` calls it. On a clean checkout it takes about 30 minutes on this
+machine, more than the 20 aimed at, because the top is placed with the views of the routed tile.
 
 ## Building
 
 | Target | Result |
 |---|---|
 | `make tile-final` | routed tile and its GDS in `build/thc_tile/results/` |
-| `make tile-abstract` | tile LEF and Liberty at the slow and fast corners |
+| `make tile-abstract` | tile LEF and Liberty at the slow, fast and typical corners, one session each |
 | `make top-place`, `make top-final` | placed and routed top with its GDS in `build/thc_top/results/` |
-| `make check-flat-timing check-clock-gating check-xprop check-scan-shift check-power` | the project's own checks, each ending in one CHECK line |
+| `make handoff` | hand-off views in `build/handoff/`: GDS, LEF, netlist, SPEF, Liberty at the slow and fast corners, the constraints of both modes and the power figures |
+| `make signoff` | both levels rebuilt to GDS, `signoff run` on each, then the project's own checks; it fails unless every one passes |
+| `make checks check-power check-topmetal2` | the project's own checks, each ending in one CHECK line |
+| `make checks-bad` | each own check run on a broken input, where it must fail |
