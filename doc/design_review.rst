@@ -164,6 +164,39 @@ first top placement (utilization by strip and global-route overflow) and the flo
      - serious
      - COMMIT sends the whole set as one transfer.
      - Testbench run ahb
+   * - 17
+     - Bit 2 of the row count stuck at 0 in the halo load strobe of tile 3 (mutant
+       u_tile3.u_control.next_row[2] in halo_in_load) loads both halo input registers again at
+       row 4 of every column, in cycle 8c + 13. It survived the testbench.
+     - none
+     - No fix needed, because the fault changes no output. Tile 2 shows its row 7 of column c
+       from 8c + 9 to 8c + 16, and halo_dn_in of tile 3 is tied to zero, so both registers and
+       their zero flags load the values they already hold. The same fault in tiles 0 to 2 loads
+       row 0 of column c + 1 of the band below and does show.
+     - Equivalence proof. Testbench run workload covers the fault in tiles 0 to 2
+   * - 18
+     - The window count of tile 2 loses its reset (mutant u_tile2.u_control.window_index never
+       reset), so a compute reset in mid-sweep leaves it at a stale value. It survived the
+       testbench.
+     - none
+     - No fix needed, because the fault changes no output. The count also holds an arbitrary
+       value between sweeps in normal operation. The first node of every sweep restarts it at
+       position 8, one edge before any valid node reaches the window, and the edges decoded
+       from the stale count steer only windows of invalid nodes, which load neither the
+       arithmetic nor the output registers.
+     - Equivalence proof. Testbench runs resets and crossing reset the compute domain at
+       points spread over the sweep
+   * - 19
+     - The partial-load power window covered the first 36 steps, while residues of the weak
+       decay (k_R = 30, k_S = 20) were still spreading. About 660 of the 1,024 nodes were
+       nonzero at its end and the count rose by about 6 per step, so the ratio read low against
+       a longer load.
+     - serious
+     - The run counts the nonzero nodes of the reference model after every step and opens the
+       window once the last 20 counts lie within 1% of their mean. That is step 123 at the
+       bench's seed, with about 988 nodes nonzero. The window lasts 10 steps and must meet the
+       same bound, and the run fails if the count has not settled by step 200.
+     - Testbench run partial
 
 Budgets that held
 -----------------

@@ -13,6 +13,12 @@ module thc_tb;
   localparam real NEVER = 1.0e18;
   localparam real HCLK_PERIOD = 20.0;
 
+  // Settling of the partial load and of the blanked grid, in steps
+  localparam int SETTLE_SPAN = 20;
+  localparam real SETTLE_TOLERANCE = 0.01;
+  localparam int TRAFFIC_STEPS = 10;
+  localparam int BLANKED_WINDOW = 12;
+
   // Clocks
   real clk_period = 7.272;
   logic clk = 1'b0;
@@ -73,6 +79,9 @@ module thc_tb;
   int errors = 0;
   bit judging = 0;
   realtime watchdog_ns = 6.0e5;
+  int settle_limit = 200;
+  int partial_window = 10;
+  int steady_limit = 600;
 
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period));
@@ -100,8 +109,10 @@ module thc_tb;
     end
   endfunction
 
+  // The runs that wait for the grid to settle set a longer limit at time zero.
   initial begin
-    #(watchdog_ns);
+    #1;
+    #(watchdog_ns - 1.0);
     fail("watchdog: the run did not finish");
     $display("BENCH FAIL");
     $finish;
@@ -1106,6 +1117,8 @@ module thc_tb;
 
   // Half the shot rate, confined to a quarter of the window
   task automatic run_partial();
+    int history [$];
+    int window [$];
     hot_row = '{3, 8, 12};
     hot_column = '{4, 9, 14};
     source.hot_percent = 30;
@@ -1122,11 +1135,115 @@ module thc_tb;
     source.fresh = 1;
     source.gap_min = 2;
     source.gap_max = 2;
+
+    // Residues below the rounding edge of the weak decay spread for about a hundred
+    // steps, so the window opens only once the count of nonzero nodes holds still.
+    history.delete();
+    while (!settled(history, SETTLE_SPAN) && history.size() < settle_limit) begin
+      wait_steps(1);
+      history.push_back(trace_nonzero());
+    end
+    if (!settled(history, SETTLE_SPAN)) begin
+      fail($sformatf("bench: the nonzero node count of the partial load did not settle within %0d steps", settle_limit));
+      return;
+    end
+    $display("FIGURE partial_settled_step %0d", tracks[0].step_count - 1);
     print_window("start");
-    wait_steps(36);
+
+    // The window itself must hold the count as still as the settling span did
+    window.delete();
+    repeat (partial_window) begin
+      wait_steps(1);
+      window.push_back(trace_nonzero());
+    end
+    if (!settled(window, partial_window)) begin
+      fail($sformatf("bench: the nonzero node count moved from %0d to %0d in the partial window", window[0], window[partial_window - 1]));
+    end
     check_status();
     print_window("end");
+    $display("FIGURE partial_nonzero_nodes %0.1f", average(window));
+    $display("FIGURE partial_steps %0d", tracks[0].step_count);
   endtask
+
+  // Traffic as in the workload, then the beam blanked until the steady skip holds
+  task automatic run_blanked();
+    int waited;
+    hot_spots_on_band_edges();
+    source.hot_percent = 50;
+    source.edge_percent = 5;
+    source.w_lo = 64;
+    source.w_hi = 1500;
+    source.h_lo = 64;
+    source.h_hi = 1500;
+    source.d_lo = 16;
+    source.d_hi = 255;
+    start_run(make_set(900, 700, 600, 30, 20, 4095, 320, 17));
+    source_full(1);
+    wait_steps(TRAFFIC_STEPS);
+    source_off();
+    check_status();
+
+    waited = 0;
+    while (!tracks[0].steady() && waited < steady_limit) begin
+      wait_steps(1);
+      waited++;
+      if (waited % 20 == 0) begin
+        void'(trace_nonzero());
+      end
+    end
+    if (!tracks[0].steady()) begin
+      fail($sformatf("bench: the grid was not steady within %0d steps of blanking, so the steady skip never engaged", steady_limit));
+      return;
+    end
+    $display("FIGURE blanked_steady_steps %0d", waited);
+
+    // The first skipped step opens the window
+    wait_steps(1);
+    print_window("start");
+    wait_steps(BLANKED_WINDOW);
+    print_window("end");
+    check_status();
+
+    // Probes with no dose see the displacement kept over the skipped steps
+    for (int n = 0; n < 40; n++) begin
+      send_shot(make_shot(near_node(hot_column[n % 10], 16384), near_node(hot_row[n % 10], 16384), 100, 100, 0), cycle + 4 * n);
+    end
+    wait_steps(2);
+    check_status();
+  endtask
+
+  function automatic int trace_nonzero();
+    int count;
+    count = tracks[0].nonzero_nodes();
+    $display("info: nonzero_nodes step %0d count %0d", tracks[0].step_count - 1, count);
+    return count;
+  endfunction
+
+  function automatic real average(int counts [$]);
+    real sum;
+    sum = 0.0;
+    foreach (counts[n]) begin
+      sum += real'(counts[n]);
+    end
+    return (counts.size() == 0) ? 0.0 : sum / real'(counts.size());
+  endfunction
+
+  // Settled: every count of the last span within SETTLE_TOLERANCE of their mean
+  function automatic bit settled(int counts [$], int span);
+    int last [$];
+    real mean;
+    if (counts.size() < span) begin
+      return 0;
+    end
+    last = counts[counts.size() - span:counts.size() - 1];
+    mean = average(last);
+    foreach (last[n]) begin
+      if (real'(last[n]) < mean * (1.0 - SETTLE_TOLERANCE) || real'(last[n]) > mean * (1.0 + SETTLE_TOLERANCE)) begin
+        return 0;
+      end
+    end
+    return mean > 0.0;
+  endfunction
 
   // Shortest step, with sets swapped under full traffic
   task automatic run_step320();
@@ -2013,9 +2130,18 @@ module thc_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("settle_limit=%d", settle_limit));
+    void'($value$plusargs("partial_window=%d", partial_window));
+    void'($value$plusargs("steady_limit=%d", steady_limit));
     void'($urandom(seed));
     foreach (last8_hits[n]) begin
       last8_hits[n] = 0;
+    end
+    // A step of 320 cycles takes under 4 us
+    if (test_name == "partial") begin
+      watchdog_ns = 1.0e5 + 4.0e3 * (settle_limit + partial_window);
+    end else if (test_name == "blanked") begin
+      watchdog_ns = 1.0e5 + 4.0e3 * (TRAFFIC_STEPS + steady_limit + BLANKED_WINDOW);
     end
     $display("info: test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period);
     case (test_name)
@@ -2031,6 +2157,7 @@ module thc_tb;
       "residue": run_residue();
       "resets": run_resets();
       "crossing": run_crossing();
+      "blanked": run_blanked();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

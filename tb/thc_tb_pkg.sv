@@ -66,6 +66,7 @@ package thc_tb_pkg;
     longint accepted [$];
     bit cold_history [3];
     longint first_energy_start;
+    bit swept_energy;
 
     function new();
       model = new();
@@ -75,12 +76,14 @@ package thc_tb_pkg;
       step_count = 0;
       cold_history = '{1, 1, 1};
       first_energy_start = -1;
+      swept_energy = 0;
     endfunction
 
     function void begin_step(int index, thc_set_t set, longint cycle);
       if (model.binned && first_energy_start < 0) begin
         first_energy_start = cycle;
       end
+      swept_energy = model.binned;
       model.start_step(set);
       set_index = index;
       last_start = cycle;
@@ -109,7 +112,26 @@ package thc_tb_pkg;
       twin.accepted = accepted;
       twin.cold_history = cold_history;
       twin.first_energy_start = first_energy_start;
+      twin.swept_energy = swept_energy;
       return twin;
+    endfunction
+
+    // The steady skip takes the next step start unless a set or a shot comes first
+    function bit steady();
+      return !model.changed && !swept_energy && !model.binned;
+    endfunction
+
+    function int nonzero_nodes();
+      int count;
+      count = 0;
+      for (int i = 0; i < GRID; i++) begin
+        for (int j = 0; j < GRID; j++) begin
+          if (model.r[i][j] != 0 || model.s[i][j] != 0) begin
+            count++;
+          end
+        end
+      end
+      return count;
     endfunction
 
     function bit same(thc_track other);
