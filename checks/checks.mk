@@ -12,7 +12,7 @@ CHECKS_BAD = build/checks/bad
 # Flat timing reads the final databases and parasitics of both levels, and TopMetal2 the top GDS.
 FLAT_TOP_RESULTS ?= build/thc_top/results
 FLAT_TILE_RESULTS ?= build/thc_tile/results
-FLAT_ENV = FLAT_TOP_RESULTS=$(FLAT_TOP_RESULTS) FLAT_TILE_RESULTS=$(FLAT_TILE_RESULTS)
+FLAT_ENV = FLOW_HOME=$(FLOW_HOME) FLAT_TOP_RESULTS=$(FLAT_TOP_RESULTS) FLAT_TILE_RESULTS=$(FLAT_TILE_RESULTS)
 TOPMETAL2_GDS ?= $(FLAT_TOP_RESULTS)/6_final.gds
 TOPMETAL2_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
@@ -99,3 +99,18 @@ check-topmetal2-bad:
 	$(TOPMETAL2_PYTHON) checks/topmetal2.py check $(CHECKS_BAD)/thc_top_topmetal2.gds > $(CHECKS_BAD)/topmetal2.log; \
 	  status=$$?; cat $(CHECKS_BAD)/topmetal2.log; \
 	  test $$status -ne 0 && grep -q '^topmetal2: TM2.bR: 1 pairs .*closest 4.000 um' $(CHECKS_BAD)/topmetal2.log
+
+# Antennas across the tile edges
+# The kit's deck in its strict form on the merged top GDS. It takes half an hour or more.
+ANTENNA_OUT = build/checks/antenna_strict
+.PHONY: check-antenna-strict check-antenna-strict-bad
+check-antenna-strict:
+	checks/antenna_strict.sh $(TOPMETAL2_GDS) thc_top $(ANTENNA_OUT)
+
+# A lone gate on a long Metal1 line
+check-antenna-strict-bad:
+	@mkdir -p $(CHECKS_BAD)/antenna_strict
+	$(TOPMETAL2_PYTHON) checks/antenna_bad.py $(CHECKS_BAD)/antenna_strict/antenna_bad.gds
+	! checks/antenna_strict.sh $(CHECKS_BAD)/antenna_strict/antenna_bad.gds antenna_bad $(CHECKS_BAD)/antenna_strict
+
+checks-bad: check-antenna-strict-bad

@@ -15,8 +15,8 @@ set skew_limit [setting FLAT_SKEW_LIMIT 0.7]
 set timeout_seconds [setting FLAT_TIMEOUT 3600]
 set top_results [setting FLAT_TOP_RESULTS build/thc_top/results]
 set tile_results [setting FLAT_TILE_RESULTS build/thc_tile/results]
-set top_spef [setting FLAT_TOP_SPEF $top_results/6_final.spef]
-set tile_spef [setting FLAT_TILE_SPEF $tile_results/6_final.spef]
+set top_spef [setting FLAT_TOP_SPEF $top_results/6_final_{corner}.spef]
+set tile_spef [setting FLAT_TILE_SPEF $tile_results/6_final_{corner}.spef]
 set top_netlist [setting FLAT_TOP_NETLIST $build/thc_top.v]
 set tile_netlist [setting FLAT_TILE_NETLIST $build/thc_tile.v]
 set tiles {u_tile0 u_tile1 u_tile2 u_tile3}
@@ -239,7 +239,9 @@ proc strict {label args} {
 # Libraries and netlists
 # The tiles are linked from their own netlist, not from the tile's timing view, so that paths
 # through and inside the tiles are timed with the rest.
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${cell_corner}.lib
+# Standard cells from the flow's platform, whose Liberty revision the flow and sign-off time
+# with. The kit's newer revision reads some paths through weak buffers 0.25 ns slower.
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_${cell_corner}.lib
 foreach sram {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
   read_liberty $kit/sg13g2_sram/lib/${sram}_${sram_corner}.lib
 }
