@@ -3,7 +3,7 @@
 export DESIGN_NAME = thc_tile
 export PLATFORM = ihp-sg13g2
 
-export NUM_CORES = 4
+export NUM_CORES = 8
 export OR_SEED = 7
 
 # Synthesis
@@ -35,7 +35,10 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # Placement
-export PLACE_DENSITY = 0.65
+# Placed utilization is about 51.5%. A target density just above it spreads the cells over the
+# whole core; at 0.65 (tile-flow-6) they filled the north and east and left the south-west
+# quarter empty.
+export PLACE_DENSITY = 0.56
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(DESIGN_DIR)/place_repair.tcl
 
