@@ -68,7 +68,7 @@ TILE_VIEW_CORNERS = fast slow typ
 
 tile-abstract: tile-final
 	@mkdir -p $(TILE_STAMPS)
-	@hash=$$(sha256sum $(TILE_STAMPS)/final flow/tile/abstract.tcl constraints/thc_tile_func.sdc | sha256sum | cut -d' ' -f1); \
+	@hash=$$(sha256sum $(TILE_STAMPS)/final flow/tile/abstract.tcl flow/antenna_lef.tcl constraints/thc_tile_func.sdc | sha256sum | cut -d' ' -f1); \
 	if [ -f $(TILE_RESULTS)/thc_tile.lef ] && [ "$$hash" = "$$(cat $(TILE_STAMPS)/abstract 2>/dev/null)" ]; then \
 		echo "tile abstract: inputs unchanged"; \
 	else \
@@ -149,6 +149,26 @@ ci-early: tile-place top-place
 	$(SIGNOFF) run signoff/thc_tile.toml --early $(TILE_RESULTS)/3_place.odb --out $(CI_OUT)/early_thc_tile -j 4
 	$(SIGNOFF) run signoff/thc_top.toml --early $(TOP_RESULTS)/3_place.odb --out $(CI_OUT)/early_thc_top -j 4
 
+# Correlation of the flow's parasitics with sign-off's
+# Endpoint slacks of the routed top with the flow's nominal parasitics and with sign-off's
+# capacitance scale, for each corner and mode, four sessions at a time.
+CORR_OUT := build/correlation
+CORR_CASES = slow:1 slow:1.12 fast:1 fast:0.88
+
+.PHONY: correlation
+correlation: top-final
+	@mkdir -p $(CORR_OUT)
+	@for mode in func shift; do \
+		for case in $(CORR_CASES); do \
+			CORR_CORNER=$${case%:*} CORR_SCALE=$${case#*:} CORR_MODE=$$mode CORR_DESIGN=thc_top CORR_OUT=$(CORR_OUT) \
+			CORR_ODB=$(TOP_RESULTS)/6_final.odb CORR_SPEF=$(TOP_RESULTS)/6_final.spef \
+			CORR_TILE_LIB='$(TILE_RESULTS)/thc_tile_{corner}.lib' FLOW_HOME=$(FLOW_HOME) \
+			openroad -no_splash -threads 1 -exit flow/correlation.tcl > $(CORR_OUT)/$${mode}_$${case}.log 2>&1 & \
+		done; \
+		wait; \
+	done
+	python3 flow/correlation.py $(CORR_OUT) thc_top | tee $(CORR_OUT)/summary.txt
+
 # Own checks
 -include checks/checks.mk
 -include checks/power.mk
@@ -177,17 +197,25 @@ handoff: top-final tile-abstract
 	NETLIST_ODB=$(TILE_RESULTS)/6_final.odb NETLIST_OUT=$(HANDOFF_DIR)/thc_tile.v \
 		openroad -no_splash -threads 2 -exit flow/write_netlist.tcl > $(HANDOFF_DIR)/netlist_tile.log 2>&1
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF_DIR)/thc_top.gds
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF_DIR)/thc_top.spef
-	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF_DIR)/thc_tile.spef
+	for corner in slow fast typ; do \
+		cp $(TOP_RESULTS)/6_final_$$corner.spef $(HANDOFF_DIR)/thc_top_$$corner.spef && \
+		cp $(TILE_RESULTS)/6_final_$$corner.spef $(HANDOFF_DIR)/thc_tile_$$corner.spef || exit 1; \
+	done
 	-$(MAKE) --no-print-directory check-power > $(HANDOFF_DIR)/power.txt 2>&1
 	grep -q '^partial / workload: ' $(HANDOFF_DIR)/power.txt
 	@ls -l $(HANDOFF_DIR)
+	$(MAKE) --no-print-directory handoff-check
+
+-include flow/handoff/handoff.mk
+
+# The read-back checks join the bad-input runs of the own checks
+checks-bad: handoff-check-bad
 
 # Full sign-off
 # Both levels are rebuilt to GDS, the command runs in full on each, and the project's own checks
 # follow. The target fails unless both levels give SIGNOFF PASS and every own check passes.
 SIGNOFF_OUT := build/signoff
-OWN_CHECKS = checks check-topmetal2 top-check-floorplan tile-check-floorplan
+OWN_CHECKS = checks check-topmetal2 check-antenna-strict check-power top-check-floorplan tile-check-floorplan
 
 .PHONY: signoff
 signoff: handoff

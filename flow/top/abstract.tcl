@@ -19,7 +19,7 @@ foreach sram {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
 }
 read_liberty $::env(TILE_VIEWS)/thc_tile_$corner.lib
 read_db $results/6_final.odb
-read_spef $results/6_final.spef
+read_spef $results/6_final_$corner.spef
 
 # Port budgets count from the built tree
 # The clock ports are driven ideally here, since the view would add the driver's delay to
@@ -30,6 +30,13 @@ set_drive 0 [get_ports {clk hclk}]
 set_propagated_clock [all_clocks]
 
 write_timing_model -library_name thc_top_$corner $out/thc_top_$corner.lib
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out/thc_top.lef
+if {$corner ne "slow"} {
+  exit
 }
+write_abstract_lef -bloat_occupied_layers $out/thc_top.lef.new
+
+# Antenna areas on the pins
+source [file join [file dirname [info script]] .. antenna_lef.tcl]
+annotate_antennas $out/thc_top.lef.new $out/thc_top.lef \
+  [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $::env(TILE_VIEWS)/thc_tile.lef]
+file delete $out/thc_top.lef.new

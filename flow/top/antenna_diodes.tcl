@@ -53,3 +53,18 @@ puts "Tile antenna diodes: $::tile_diodes"
 global_connect
 detailed_placement
 check_placement -verbose
+
+# Repair limits after global route
+# Routed loads lie above the global-route estimate, most on the nets into the tiles, which now
+# carry a diode each. In top-flow-20 three state-feeder capture flops drove up to 364 fF against
+# 300 fF, and u_sram_s0/A_ADDR[6] saw 0.853 ns against the macro's 0.595 ns. The repair that
+# follows global routing therefore works to reduced limits.
+set ::env(SLEW_MARGIN) 25
+set ::env(CAP_MARGIN) 25
+
+# Routing resources for global route
+# top-flow-21 overflowed by one track on Metal3 and on Metal5 at the feed pins of u_tile1, among
+# its hold buffers and diodes. Global routing gets a little more of both layers than placement
+# planned with.
+set_global_routing_layer_adjustment Metal3 0.45
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.12

@@ -84,13 +84,14 @@ export POST_CTS_TCL = $(TOP_HOOKS)/post_cts.tcl
 export TOP_FLOW_SDC = $(SDC_FILE)
 
 # Repair
-# The SRAM inputs need up to 1.05 ns of hold at the slow corner, so hold buffers are expected
-# there. The margin stays small to keep their count down.
-export HOLD_SLACK_MARGIN = 0.05
-# Sign-off extracts at the max RC corner, which read about 0.25 ns worse than the flow's nominal
-# extraction on the longest interpolator paths of top-flow-16 (+0.16 ns in the flow, -0.10 ns
-# at sign-off), so setup is repaired to a margin.
-export SETUP_SLACK_MARGIN = 0.2
+# Estimates take sign-off's capacitance scale at each corner (layer_rc.tcl). On top-flow-20 that
+# scale alone reproduced sign-off's worst setup slack (-0.013 ns) and hold within 0.02 ns, so
+# the margins cover only what global routing cannot foresee: the router's detours, and the
+# shift-mode hold paths into the state feeders, which read -0.035 ns at fast there against a
+# flow report of -0.019 ns.
+export LAYER_PARASITICS_FILE = $(TOP_ROOT)/flow/layer_rc.tcl
+export SETUP_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.08
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/antenna_diodes.tcl

@@ -29,7 +29,7 @@ $(TILE_VIEW_FILES):
 TOP_synth_INPUTS = $(TOP_SOURCES) $(TOP_SDC) $(TOP_CONFIG)
 TOP_floorplan_INPUTS = $(TOP_RESULTS)/1_2_yosys.v $(TOP_SDC) $(TOP_CONFIG) $(TILE_VIEWS)/thc_tile.lef \
   $(addprefix $(TOP_HOOKS)/,scan_replace.tcl tracks.tcl fastroute.tcl macros.tcl rows.tcl pdn.tcl)
-TOP_place_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_SDC) $(TOP_CONFIG) $(filter %.lib,$(TILE_VIEW_FILES)) \
+TOP_place_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_SDC) $(TOP_CONFIG) $(TOP_ROOT)/flow/layer_rc.tcl $(filter %.lib,$(TILE_VIEW_FILES)) \
   $(addprefix $(TOP_HOOKS)/,pins.tcl scan_stitch.tcl)
 TOP_cts_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_CONFIG) $(addprefix $(TOP_HOOKS)/,pre_cts.tcl post_cts.tcl)
 TOP_grt_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_SDC) $(TOP_CONFIG) $(addprefix $(TOP_HOOKS)/,antenna_diodes.tcl fastroute.tcl)
@@ -71,6 +71,8 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.hash
 $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final.hash
 	$(TOP_ORFS) do-finish do-gds
 
+TOP_CORNER_SPEFS = $(addprefix $(TOP_RESULTS)/6_final_,slow.spef fast.spef typ.spef)
+
 .PHONY: top-force top-tile-views top-synth top-floorplan top-place top-cts top-grt top-route top-final
 top-force:
 top-tile-views: tile-abstract
@@ -80,4 +82,16 @@ top-place: $(TOP_RESULTS)/3_place.odb
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
-top-final: $(TOP_RESULTS)/6_final.gds
+top-final: $(TOP_RESULTS)/6_final.gds $(TOP_CORNER_SPEFS)
+
+# Parasitics by corner
+# Sign-off scales the extracted wire capacitance by 1.12 at slow and 0.88 at fast. The flat
+# timing check and the hand-off read copies of the final parasitics with the same scale.
+TOP_SPEF_SCALE_slow = 1.12
+TOP_SPEF_SCALE_fast = 0.88
+TOP_SPEF_SCALE_typ = 1
+
+$(TOP_RESULTS)/6_final_%.spef: $(TOP_RESULTS)/6_final.gds
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(TOP_SPEF_SCALE_$*) PF/' $(TOP_RESULTS)/6_final.spef > $@.new
+	grep -q '^\*C_UNIT $(TOP_SPEF_SCALE_$*) PF$$' $@.new
+	mv $@.new $@
