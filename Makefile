@@ -15,7 +15,9 @@ TILE_STAMPS := $(TILE_BUILD)/stamps
 TILE_RESULTS := $(TILE_BUILD)/results
 TILE_CONFIG := flow/tile/config.mk
 
-TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# ORFS's goals are steps to run in the order given, so its make runs one job whatever the
+# caller's -j.
+TILE_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TILE_CONFIG) \
 	WORK_HOME=$(TILE_BUILD) \
 	RESULTS_DIR=$(TILE_RESULTS) \
@@ -81,24 +83,36 @@ tile-abstract: tile-final
 		echo $$hash > $(TILE_STAMPS)/abstract; \
 	fi
 
+# Global placement for CI
+# CI takes the tile through the flow's global placement, where the scan chains are stitched, and
+# only legalizes that. Without legal sites the placement check could not tell an illegal placement.
+.PHONY: tile-global-place tile-legal-place
+tile-global-place: tile-floorplan
+	$(call tile_stage,global_place,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(TILE_RESULTS)/3_3_place_gp.odb,$(TILE_STAMPS)/floorplan flow/tile/scan_stitch.tcl)
+
+tile-legal-place: tile-global-place
+	$(call tile_stage,legal_place,run RUN_SCRIPT=flow/tile/legalize.tcl RUN_LOG_NAME_STEM=3_3_place_legal,$(TILE_RESULTS)/3_3_place_legal.odb,$(TILE_STAMPS)/global_place flow/tile/legalize.tcl)
+
 # Placement check for CI
-# The tile runs through placement, then each mode's constraints are read on the placed
-# database. An unconstrained endpoint, a constraint that matches nothing, an illegal
-# placement, an unconnected supply, or a log that lacks the check's last line fails it.
+# Each mode's constraints are read on the placed database, the legal global placement in CI. An
+# unconstrained endpoint, a constraint that matches nothing, an illegal placement, an
+# unconnected supply, or a log that lacks the check's last line fails it.
 TILE_CHECK_LOG := $(TILE_BUILD)/logs/ci_place
 TILE_CHECK_SDC ?= $(TILE_SDC)
+TILE_CHECK_ODB ?= $(TILE_RESULTS)/3_place.odb
+CI_THREADS ?= 4
 
 .PHONY: ci-tile-place tile-check-place
-ci-tile-place: tile-place
-	@$(MAKE) --no-print-directory tile-check-place
+ci-tile-place: tile-legal-place
+	@$(MAKE) --no-print-directory TILE_CHECK_ODB=$(TILE_RESULTS)/3_3_place_legal.odb tile-check-place
 
 tile-check-place:
 	@mkdir -p $(TILE_CHECK_LOG)
 	@status=0; \
 	for sdc in $(TILE_CHECK_SDC); do \
 		log=$(TILE_CHECK_LOG)/$$(basename $$sdc .sdc).log; \
-		TILE_ODB=$(TILE_RESULTS)/3_place.odb TILE_CHECK_SDC=$$sdc FLOW_HOME=$(FLOW_HOME) \
-			openroad -no_splash -threads 4 -exit flow/tile/check_place.tcl > $$log 2>&1; \
+		TILE_ODB=$(TILE_CHECK_ODB) TILE_CHECK_SDC=$$sdc FLOW_HOME=$(FLOW_HOME) \
+			openroad -no_splash -threads $(CI_THREADS) -exit flow/tile/check_place.tcl > $$log 2>&1; \
 		flow/tile/check_place.sh $$log || status=1; \
 	done; \
 	exit $$status
@@ -118,36 +132,74 @@ clean-tile:
 # Floorplan and scan targets on the placed databases
 FLOORPLAN_CHECK = openroad -no_init -no_splash -threads 2 -exit flow/check_floorplan.tcl
 
-.PHONY: tile-check-floorplan top-check-floorplan
+.PHONY: tile-check-floorplan tile-check-floorplan-legal top-check-floorplan top-check-floorplan-pins
 tile-check-floorplan: tile-place
 	CHECK_ODB=$(TILE_RESULTS)/3_place.odb CHECK_CONFIG=$(TILE_CONFIG) $(FLOORPLAN_CHECK)
+
+tile-check-floorplan-legal: tile-legal-place
+	CHECK_ODB=$(TILE_RESULTS)/3_3_place_legal.odb CHECK_CONFIG=$(TILE_CONFIG) $(FLOORPLAN_CHECK)
 
 top-check-floorplan: top-place
 	CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_CONFIG=$(TOP_CONFIG) $(FLOORPLAN_CHECK)
 
+# The same check on the top's floorplan with its pins, before any standard cell is placed or
+# chain stitched
+top-check-floorplan-pins: top-floorplan-pins
+	CHECK_ODB=$(TOP_RESULTS)/2_floorplan_pins.odb CHECK_CONFIG=$(TOP_CONFIG) CHECK_STAGE=floorplan \
+		BEFORE_SCAN_STITCH=1 $(FLOORPLAN_CHECK)
+
 # Landing checks
-# The bench, mutants, coverage and the lock on both levels run beside the flow, which places both
-# levels, holds their constraints to the limits by the early sign-off and checks the floorplan and
-# scan targets.
+# The lock, bench and coverage of both levels and the top's mutants run beside the flow. The flow
+# takes the tile through a legal global placement and the top through its floorplan with macros
+# and pins, checks both, and holds the constraints of both levels to the limits by the early
+# sign-off.
 CI_OUT := build/ci
 CI_JOBS ?= 6
 
-.PHONY: ci ci-signoff ci-flow ci-early
+.PHONY: ci ci-signoff ci-signoff-top ci-signoff-tile ci-flow ci-early ci-tile-early ci-top-early
 ci:
-	$(MAKE) --no-print-directory -j2 ci-signoff ci-flow
+	$(MAKE) --no-print-directory -j3 ci-signoff-top ci-signoff-tile ci-flow
 
-# The flow steps run one after the other, since the top's tile views start a make of their own
-# in the tile's build folder.
-ci-flow:
-	$(MAKE) --no-print-directory -j1 ci-tile-place tile-check-floorplan top-check-floorplan ci-early
+ci-signoff: ci-signoff-top ci-signoff-tile
 
-ci-signoff:
+ci-signoff-top:
 	$(SIGNOFF) run signoff/thc_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/thc_top -j $(CI_JOBS)
-	$(SIGNOFF) run signoff/thc_tile.toml --only lock,design,bench,coverage --out $(CI_OUT)/thc_tile -j 4
 
-ci-early: tile-place top-place
-	$(SIGNOFF) run signoff/thc_tile.toml --early $(TILE_RESULTS)/3_place.odb --out $(CI_OUT)/early_thc_tile -j 4
-	$(SIGNOFF) run signoff/thc_top.toml --early $(TOP_RESULTS)/3_place.odb --out $(CI_OUT)/early_thc_top -j 4
+ci-signoff-tile:
+	$(SIGNOFF) run signoff/thc_tile.toml --only lock,design,bench,coverage --out $(CI_OUT)/thc_tile -j $(CI_THREADS)
+
+# The tile's steps and the top's run side by side, each level in its own build folder.
+ci-flow:
+	$(MAKE) --no-print-directory -j2 ci-tile-place tile-check-floorplan-legal ci-early
+
+ci-early: ci-tile-early ci-top-early
+
+ci-tile-early: tile-legal-place
+	$(SIGNOFF) run signoff/thc_tile.toml --early $(TILE_RESULTS)/3_3_place_legal.odb --out $(CI_OUT)/early_thc_tile -j $(CI_THREADS)
+
+ci-top-early: ci-top-floorplan
+	$(SIGNOFF) run signoff/thc_top.toml -D tile_views=$(CI_TILE_VIEWS) --early $(CI_TOP_BUILD)/results/2_floorplan_pins.odb --out $(CI_OUT)/early_thc_top -j $(CI_THREADS)
+
+# Top floorplan for CI
+# The tile's outline and pins are final at its floorplan, so CI writes the tile's views from that
+# database rather than wait for the routed tile. Its Liberty views have no parasitics and serve only
+# the top's synthesis and floorplan. The top is built in a folder of its own, and its make is given
+# the finished views, so it never starts a flow in the tile's folder.
+CI_TOP_BUILD := $(CURDIR)/build/ci_top
+CI_TILE_VIEWS := $(CI_TOP_BUILD)/tile_views
+
+.PHONY: ci-tile-views ci-top-floorplan
+ci-tile-views: tile-floorplan
+	@mkdir -p $(CI_TILE_VIEWS)
+	@for corner in $(TILE_VIEW_CORNERS); do \
+		TILE_CORNER=$$corner TILE_RESULTS=$(TILE_RESULTS) TILE_VIEW_ODB=$(TILE_RESULTS)/2_floorplan.odb \
+		TILE_VIEW_DIR=$(CI_TILE_VIEWS) FLOW_HOME=$(FLOW_HOME) \
+		openroad -no_splash -threads $(CI_THREADS) -exit flow/tile/abstract.tcl \
+			> $(CI_TILE_VIEWS)/abstract_$$corner.log 2>&1 || { echo "tile views: see $(CI_TILE_VIEWS)/abstract_$$corner.log"; exit 1; }; \
+	done
+
+ci-top-floorplan: ci-tile-views
+	$(MAKE) --no-print-directory TOP_BUILD=$(CI_TOP_BUILD) TILE_VIEWS=$(CI_TILE_VIEWS) top-check-floorplan-pins
 
 # Correlation of the flow's parasitics with sign-off's
 # Endpoint slacks of the routed top with the flow's nominal parasitics and with sign-off's

@@ -74,6 +74,13 @@ t and the gap between two state macros is 910 - 784.5 = 125.5 um, which is room 
 energy, displacement and control traffic that runs down to strip F. The height follows from
 the area.
 
+Cells are spread over the whole core. The placer's target density is 0.56, just above the
+placed utilization of about 54%. At 0.65 (tile-flow-6) the placer packed the cells towards the
+feed pins on the north edge and the halo pins on the west and east edges, and left the
+south-west quarter empty, so the local density there was well above the planned 58%. With
+0.56 (tile-flow-7) only a small patch at the south-west corner stays free, and the routed
+utilization is 59.2%.
+
 The four tiles are the same hardened block, placed R0. Tile t sends its row 0 west to tile
 t-1 and its row 7 east to tile t+1, so the 30 um channels carry only the halo wires (64 per
 channel), supply and no logic.

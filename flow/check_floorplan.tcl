@@ -1,4 +1,4 @@
-# Floorplan and scan targets on a placed thc_tile or thc_top
+# Floorplan and scan targets on a placed thc_tile or thc_top, or on the top's floorplan
 
 set violations 0
 set level unknown
@@ -34,6 +34,19 @@ if {$violations > 0} {
 }
 puts "database $::env(CHECK_ODB)"
 puts "settings $::env(CHECK_CONFIG)"
+
+# Stage
+# A floorplan database has its macros, rows, supply grid and pins but no placed standard cells,
+# so the cells' placement, their keep-outs and the utilization are judged on a placed database only.
+set stage placement
+if {[info exists ::env(CHECK_STAGE)]} {
+  set stage $::env(CHECK_STAGE)
+}
+if {$stage ni {floorplan placement}} {
+  fail inputs "CHECK_STAGE is $stage, not floorplan or placement"
+  finish
+}
+puts "stage $stage"
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 set level [$block getName]
@@ -259,7 +272,9 @@ foreach inst [$block getInsts] {
   }
   lappend cells $inst
 }
-if {$unplaced > 0} {
+if {$stage eq "floorplan"} {
+  note placement "not checked on a floorplan, $unplaced of [llength $cells] standard cells not placed yet"
+} elseif {$unplaced > 0} {
   fail placement "$unplaced of [llength $cells] standard cells are not placed"
 } else {
   pass placement "[llength $cells] standard cells placed"
@@ -337,17 +352,21 @@ if {[llength $macros] > 0} {
 }
 
 set intruders 0
-foreach inst $cells {
-  if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach halo_box $halo_boxes {
-    lassign $halo_box macro_name x0 y0 x1 y1
-    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-      incr intruders
-      if {$intruders <= 20} {
-        fail keepouts "[$inst getName] at [corners $box] um is inside the halo of $macro_name"
+# The floorplan step puts tie cells next to their loads, which are not placed yet, so cells are
+# held against the halos only once placed.
+if {$stage eq "placement"} {
+  foreach inst $cells {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach halo_box $halo_boxes {
+      lassign $halo_box macro_name x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        incr intruders
+        if {$intruders <= 20} {
+          fail keepouts "[$inst getName] at [corners $box] um is inside the halo of $macro_name"
+        }
       }
     }
   }
@@ -358,27 +377,41 @@ if {$intruders > 20} {
 if {[llength $macros] == 0} {
   pass keepouts "no macros in $level"
 } elseif {$intruders == 0 && [llength $halo_boxes] == [llength $macros]} {
-  pass keepouts "halo around each of [llength $macros] macros, no standard cell inside one"
+  if {$stage eq "floorplan"} {
+    pass keepouts "halo around each of [llength $macros] macros, no row inside one, cells not placed yet"
+  } else {
+    pass keepouts "halo around each of [llength $macros] macros, no standard cell inside one"
+  }
 }
 
 # Utilization
-if {$level eq "thc_tile"} {
+if {$stage eq "floorplan"} {
   set area 0.0
   foreach inst $cells {
     set area [expr {$area + [cell_area $inst]}]
   }
-  set utilization [expr {$area / ([$core dx] * double([$core dy]))}]
+  note utilization [format "not checked on a floorplan, %d standard cells of %.0f um2 not placed yet" \
+    [llength $cells] [expr {$area / $dbu / $dbu}]]
+}
+if {$level eq "thc_tile"} {
+  if {$stage eq "placement"} {
+    set area 0.0
+    foreach inst $cells {
+      set area [expr {$area + [cell_area $inst]}]
+    }
+    set utilization [expr {$area / ([$core dx] * double([$core dy]))}]
 
-  # The tree, repair and scan grow the cell area by about 15% after synthesis, and some of it is
-  # in by placement, so a placed tile on course for 58% lies between 58% / 1.15 and 58%.
-  set lowest [expr {0.58 / 1.15}]
-  set highest 0.58
-  set message [format "%.1f%% of the core (%.0f um2 of cells), placement band %.1f%% to %.1f%%" \
-    [expr {100 * $utilization}] [expr {$area / $dbu / $dbu}] [expr {100 * $lowest}] [expr {100 * $highest}]]
-  if {$utilization >= $lowest && $utilization <= $highest} {
-    pass utilization $message
-  } else {
-    fail utilization $message
+    # The tree, repair and scan grow the cell area by about 15% after synthesis, and some of it is
+    # in by placement, so a placed tile on course for 58% lies between 58% / 1.15 and 58%.
+    set lowest [expr {0.58 / 1.15}]
+    set highest 0.58
+    set message [format "%.1f%% of the core (%.0f um2 of cells), placement band %.1f%% to %.1f%%" \
+      [expr {100 * $utilization}] [expr {$area / $dbu / $dbu}] [expr {100 * $lowest}] [expr {100 * $highest}]]
+    if {$utilization >= $lowest && $utilization <= $highest} {
+      pass utilization $message
+    } else {
+      fail utilization $message
+    }
   }
 } else {
   # Strip T lies between the halos of the north and state macro rows, strip F between those of
@@ -436,6 +469,11 @@ if {$level eq "thc_tile"} {
         fail utilization "strip $name holds no rows"
         continue
       }
+      if {$stage eq "floorplan"} {
+        pass utilization [format "strip %s, y %.2f to %.2f um (%.2f um high), %.0f um2 of rows" \
+          $name [um $y0] [um $y1] [um [expr {$y1 - $y0}]] [expr {$row_area / $dbu / $dbu}]]
+        continue
+      }
       set utilization [expr {[dict get $strip_area $name] / $row_area}]
       set message [format "strip %s, y %.2f to %.2f um (%.2f um high), %d cells on %.1f%% of %.0f um2 of rows" \
         $name [um $y0] [um $y1] [um [expr {$y1 - $y0}]] [dict get $strip_count $name] \
@@ -446,8 +484,10 @@ if {$level eq "thc_tile"} {
         fail utilization "$message, above 55%"
       }
     }
-    note utilization [format "%d cells (%.0f um2) outside strips T and F, in the macro row gaps and the east column" \
-      $outside_count [expr {$outside_area / $dbu / $dbu}]]
+    if {$stage eq "placement"} {
+      note utilization [format "%d cells (%.0f um2) outside strips T and F, in the macro row gaps and the east column" \
+        $outside_count [expr {$outside_area / $dbu / $dbu}]]
+    }
   }
 }
 

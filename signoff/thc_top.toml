@@ -2,6 +2,10 @@
 include = "signoff/thc_top.limits.toml"
 design = "design.json"
 
+# Tile views: the routed tile's by default; CI gives those it writes from the tile's floorplan
+[vars]
+tile_views = "build/thc_tile/results"
+
 [files]
 synth = "build/thc_top/results/1_2_yosys.v"
 odb = "build/thc_top/results/6_final.odb"
@@ -23,9 +27,9 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "thc_tile"
-lef = "build/thc_tile/results/thc_tile.lef"
+lef = "$tile_views/thc_tile.lef"
 gds = "build/thc_tile/results/6_final.gds"
-lib = { slow = "build/thc_tile/results/thc_tile_slow.lib", fast = "build/thc_tile/results/thc_tile_fast.lib", typical = "build/thc_tile/results/thc_tile_typ.lib" }
+lib = { slow = "$tile_views/thc_tile_slow.lib", fast = "$tile_views/thc_tile_fast.lib", typical = "$tile_views/thc_tile_typ.lib" }
 report = "build/signoff/thc_tile/report.json"
 
 # hresetn is released synchronously to hclk, so it is timed with the AHB-Lite inputs

@@ -10,18 +10,24 @@ TOP_SOURCES = $(if $(VERILOG_FILES),$(VERILOG_FILES),$(TOP_ROOT)/design.json $(w
 TOP_SDC = $(TOP_ROOT)/constraints/thc_top_func.sdc $(TOP_ROOT)/flow/top/thc_top.sdc
 TOP_THREADS ?= 8
 
-TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+# One job, since ORFS's goals are steps to run in the order given
+TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) NUM_CORES=$(TOP_THREADS) WORK_HOME=$(TOP_BUILD) \
   RESULTS_DIR=$(TOP_RESULTS) LOG_DIR=$(TOP_BUILD)/logs REPORTS_DIR=$(TOP_BUILD)/reports \
   OBJECTS_DIR=$(TOP_BUILD)/objects
 
 # Tile views
 # The top reads the views that tile-abstract writes from the routed tile, one corner per session.
-TILE_VIEWS = $(TOP_ROOT)/build/thc_tile/results
+# Views from elsewhere (CI's, from the tile's floorplan) must exist before the top's make starts,
+# since a make of the tile's flow started from here could run beside another in the tile's folder.
+TILE_VIEWS_ROUTED = $(TOP_ROOT)/build/thc_tile/results
+TILE_VIEWS = $(TILE_VIEWS_ROUTED)
 TILE_VIEW_FILES = $(addprefix $(TILE_VIEWS)/,thc_tile.lef thc_tile_slow.lib thc_tile_fast.lib thc_tile_typ.lib)
 
+ifeq ($(TILE_VIEWS),$(TILE_VIEWS_ROUTED))
 $(TILE_VIEW_FILES):
 	$(MAKE) --no-print-directory -C $(TOP_ROOT) tile-abstract
+endif
 
 # Stage stamps
 # Each stage depends on a hash of its inputs' content. The hash file is rewritten only when the
@@ -29,6 +35,7 @@ $(TILE_VIEW_FILES):
 TOP_synth_INPUTS = $(TOP_SOURCES) $(TOP_SDC) $(TOP_CONFIG)
 TOP_floorplan_INPUTS = $(TOP_RESULTS)/1_2_yosys.v $(TOP_SDC) $(TOP_CONFIG) $(TILE_VIEWS)/thc_tile.lef \
   $(addprefix $(TOP_HOOKS)/,scan_replace.tcl tracks.tcl fastroute.tcl macros.tcl rows.tcl pdn.tcl)
+TOP_pins_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) $(TOP_HOOKS)/pins.tcl
 TOP_place_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_SDC) $(TOP_CONFIG) $(TOP_ROOT)/flow/layer_rc.tcl $(filter %.lib,$(TILE_VIEW_FILES)) \
   $(addprefix $(TOP_HOOKS)/,pins.tcl scan_stitch.tcl)
 TOP_cts_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_CONFIG) $(addprefix $(TOP_HOOKS)/,pre_cts.tcl post_cts.tcl)
@@ -42,6 +49,7 @@ $(TOP_STAMPS)/%.hash: top-force
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
 
 $(TOP_STAMPS)/floorplan.hash: $(TOP_RESULTS)/1_synth.odb $(TILE_VIEWS)/thc_tile.lef
+$(TOP_STAMPS)/pins.hash: $(TOP_RESULTS)/2_floorplan.odb
 $(TOP_STAMPS)/place.hash: $(TOP_RESULTS)/2_floorplan.odb $(TILE_VIEW_FILES)
 $(TOP_STAMPS)/cts.hash: $(TOP_RESULTS)/3_place.odb
 $(TOP_STAMPS)/grt.hash: $(TOP_RESULTS)/4_cts.odb
@@ -55,6 +63,16 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.hash | $(TILE_VIEW_FILES)
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.hash
 	$(TOP_ORFS) do-floorplan
+
+# Pins on the floorplan, for CI
+# The flow's pin step runs on a copy of the floorplan in place of the first global placement, so
+# the pins go to the edges that pins.tcl gives them, but their order along an edge is not the
+# placed design's.
+$(TOP_RESULTS)/2_floorplan_pins.odb: $(TOP_STAMPS)/pins.hash
+	cp $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/3_1_place_gp_skip_io.odb
+	$(TOP_ORFS) do-3_2_place_iop
+	mv $(TOP_RESULTS)/3_2_place_iop.odb $@
+	rm $(TOP_RESULTS)/3_1_place_gp_skip_io.odb
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.hash
 	$(TOP_ORFS) do-place
@@ -73,11 +91,12 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final.hash
 
 TOP_CORNER_SPEFS = $(addprefix $(TOP_RESULTS)/6_final_,slow.spef fast.spef typ.spef)
 
-.PHONY: top-force top-tile-views top-synth top-floorplan top-place top-cts top-grt top-route top-final
+.PHONY: top-force top-tile-views top-synth top-floorplan top-floorplan-pins top-place top-cts top-grt top-route top-final
 top-force:
 top-tile-views: tile-abstract
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-floorplan-pins: $(TOP_RESULTS)/2_floorplan_pins.odb
 top-place: $(TOP_RESULTS)/3_place.odb
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb

@@ -65,11 +65,26 @@ folder.
 
     make ci
 
-It runs the lock, design, bench, mutant and coverage checks of `signoff` on both levels beside
-the flow, which takes the tile and the top through global placement with their placement
-checks, runs the floorplan and scan check on both placed databases, and `signoff run --early`
-on both levels. `.ci/run` calls it. On a clean checkout it takes about 30 minutes on this
-machine, more than the 20 aimed at, because the top is placed with the views of the routed tile.
+It runs the `signoff` checks beside the flow: lock, design, bench, mutants and coverage on the
+top, and lock, design, bench and coverage on the tile. The flow takes the tile, the main
+partition, through global placement, where its scan chains are stitched, and legalizes that
+database without the resize and repair of a full placement. The legal database gets the
+placement check (unconstrained endpoints, constraints that match nothing, illegal placement,
+unconnected supplies), the floorplan and scan check and `signoff run --early`.
+
+The top goes only through its floorplan, with the macros and pins placed. It reads a LEF and
+Liberty of the tile written from the tile's floorplan, whose outline and pins are final, so it
+does not wait for the routed tile. The floorplan check holds this database to the outline, the
+macro placement and orientation, the tile channels, the keep-outs, the strips, the pin sides,
+the tiles' scan chains through the top and the routing layers, and `signoff run --early` runs on
+it, given the tile views that CI wrote (`-D tile_views=...`). The placement of the top's cells, the utilization of its
+strips and its own six scan chains are judged by `make signoff` only, which still places the top
+with the routed tile's views.
+
+`.ci/run` calls `make ci` with an empty HOME and needs the tools on PATH and `PDK_ROOT`. Measured
+on a clean checkout (commit a9c950d with this CI), on four CPUs with `CI_JOBS=3` and one thread for
+each other job, it took 14 minutes. The flow was done after 3 minutes and the tile's checks after
+8, so the top's mutants set the time.
 
 ## Building
 
