@@ -264,23 +264,57 @@ handoff: top-final tile-abstract
 checks-bad: handoff-check-bad
 
 # Full sign-off
-# Both levels are rebuilt to GDS, the command runs in full on each, and the project's own checks
-# follow. The target fails unless both levels give SIGNOFF PASS and every own check passes.
+# Both levels are rebuilt to GDS, the command runs in full on each, the project's own checks run
+# on the final layouts, and the hand-off views are written and read back. Each part writes its
+# outcome to build/signoff/status and never stops the make, so that with -j the parts run side by
+# side and all of them run even when one fails. The target then fails unless both levels give
+# SIGNOFF PASS and every own check passes. The tile and its views are built first, alone, so that
+# no two makes ever run in the tile's folder. 'make signoff' takes about three hours.
 SIGNOFF_OUT := build/signoff
-OWN_CHECKS = checks check-topmetal2 check-antenna-strict check-power top-check-floorplan tile-check-floorplan
+SIGNOFF_STATUS := $(SIGNOFF_OUT)/status
+OWN_CHECKS = check-flat-timing check-clock-gating check-xprop check-scan-shift check-topmetal2 \
+  check-antenna-strict check-power top-check-floorplan tile-check-floorplan handoff
+SIGNOFF_VERDICT = python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])'
 
-.PHONY: signoff
-signoff: handoff
+.PHONY: signoff signoff-thc_tile signoff-thc_top $(addprefix own-,$(OWN_CHECKS))
+signoff-thc_tile: tile-final
+	@mkdir -p $(SIGNOFF_STATUS)
+	-$(SIGNOFF) run signoff/thc_tile.toml --out $(SIGNOFF_OUT)/thc_tile -j 4 > $(SIGNOFF_STATUS)/thc_tile.log 2>&1
+	@$(SIGNOFF_VERDICT) $(SIGNOFF_OUT)/thc_tile/report.json > $(SIGNOFF_STATUS)/thc_tile.verdict 2>/dev/null \
+		|| echo missing > $(SIGNOFF_STATUS)/thc_tile.verdict
+
+# The top's levels check reads the tile's report.
+signoff-thc_top: top-final signoff-thc_tile
+	@mkdir -p $(SIGNOFF_STATUS)
+	-$(SIGNOFF) run signoff/thc_top.toml --out $(SIGNOFF_OUT)/thc_top -j 8 > $(SIGNOFF_STATUS)/thc_top.log 2>&1
+	@$(SIGNOFF_VERDICT) $(SIGNOFF_OUT)/thc_top/report.json > $(SIGNOFF_STATUS)/thc_top.verdict 2>/dev/null \
+		|| echo missing > $(SIGNOFF_STATUS)/thc_top.verdict
+
+# The hand-off reads the power figures and compares its Liberty with the top's sign-off report.
+own-handoff: own-check-power signoff-thc_top
+
+$(addprefix own-,$(OWN_CHECKS)): own-%: top-final tile-abstract
+	@mkdir -p $(SIGNOFF_STATUS)
+	@if $(MAKE) --no-print-directory $* > $(SIGNOFF_STATUS)/$*.log 2>&1; then echo PASS; else echo FAIL; fi \
+		> $(SIGNOFF_STATUS)/$*.status
+
+SIGNOFF_JOBS ?= 4
+
+.PHONY: signoff-parts
+signoff-parts: signoff-thc_tile signoff-thc_top $(addprefix own-,$(OWN_CHECKS))
+
+signoff:
+	$(MAKE) --no-print-directory tile-abstract
+	$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) signoff-parts
 	@status=0; \
-	$(SIGNOFF) run signoff/thc_tile.toml --out $(SIGNOFF_OUT)/thc_tile -j 4 || status=1; \
-	$(SIGNOFF) run signoff/thc_top.toml --out $(SIGNOFF_OUT)/thc_top -j 8 || status=1; \
 	for level in thc_tile thc_top; do \
-		verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(SIGNOFF_OUT)/$$level/report.json) \
-			|| verdict=missing; \
+		verdict=$$(cat $(SIGNOFF_STATUS)/$$level.verdict); \
 		echo "$$level: SIGNOFF $$verdict"; \
 		test "$$verdict" = PASS || status=1; \
 	done; \
 	for check in $(OWN_CHECKS); do \
-		$(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
+		result=$$(cat $(SIGNOFF_STATUS)/$$check.status); \
+		echo "own check $$check: $$result, see $(SIGNOFF_STATUS)/$$check.log"; \
+		test "$$result" = PASS || status=1; \
 	done; \
 	exit $$status

@@ -158,6 +158,8 @@ if {[catch {
   }
 
   # Antenna data on the pins
+  # An input that the block never reads reaches no cell, and so has no antenna area.
+  set unread [expr {[info exists ::env(HANDOFF_UNREAD)] ? $::env(HANDOFF_UNREAD) : {}}]
   set statements [antenna_statements $lef $cell]
   set counts [dict create]
   set inputs_without {}
@@ -174,7 +176,7 @@ if {[catch {
         dict incr counts "$direction $keyword" 1
       }
     }
-    if {$direction eq "INPUT" && [llength $keywords] == 0} {
+    if {$direction eq "INPUT" && [llength $keywords] == 0 && $name ni $unread} {
       lappend inputs_without $name
     }
     if {"ANTENNAGATEAREA" in $keywords} {

@@ -38,7 +38,7 @@ handoff-check-gds:
 	  --macro thc_tile=4 $(addprefix --macro ,$(HANDOFF_SRAMS))
 
 handoff-check-lef:
-	HANDOFF_LEF=$(HANDOFF_CHECK_DIR)/thc_top.lef HANDOFF_CELL=thc_top \
+	HANDOFF_LEF=$(HANDOFF_CHECK_DIR)/thc_top.lef HANDOFF_CELL=thc_top HANDOFF_UNREAD="$(HANDOFF_UNUSED)" \
 	  $(HANDOFF_OPENROAD) flow/handoff/check_lef.tcl
 
 handoff-check-liberty:

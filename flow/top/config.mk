@@ -84,13 +84,13 @@ export POST_CTS_TCL = $(TOP_HOOKS)/post_cts.tcl
 export TOP_FLOW_SDC = $(SDC_FILE)
 
 # Repair
-# Estimates take sign-off's capacitance scale at each corner (layer_rc.tcl). On top-flow-20 that
-# scale alone reproduced sign-off's worst setup slack (-0.013 ns) and hold within 0.02 ns, so
-# the margins cover only what global routing cannot foresee: the router's detours, and the
-# shift-mode hold paths into the state feeders, which read -0.035 ns at fast there against a
-# flow report of -0.019 ns.
-export LAYER_PARASITICS_FILE = $(TOP_ROOT)/flow/layer_rc.tcl
-export SETUP_SLACK_MARGIN = 0.1
+# The margins come from timing top-flow-20 with the flow's nominal parasitics and with sign-off's
+# capacitance scale (1.12 slow, 0.88 fast), endpoint by endpoint (run record, Flow against sign-off timing). Setup
+# at slow read 0.08 ns worse at sign-off on the median endpoint, 0.25 ns on one in twenty, and
+# hold at fast up to 0.06 ns worse on one in twenty. Estimates with sign-off's scale were tried
+# in top-flow-21, but global routing then found 151 endpoints short by up to 0.77 ns, and its
+# repair buffers congested the incremental route.
+export SETUP_SLACK_MARGIN = 0.2
 export HOLD_SLACK_MARGIN = 0.08
 
 # Routing

@@ -31,12 +31,13 @@ endif
 
 # Stage stamps
 # Each stage depends on a hash of its inputs' content. The hash file is rewritten only when the
-# hash changes, so a stage is redone after a real change and not after a mere touch.
+# hash changes, so a stage is redone after a real change and not after a mere touch. Each make
+# writes its own temporary file, since the sign-off's checks run makes side by side.
 TOP_synth_INPUTS = $(TOP_SOURCES) $(TOP_SDC) $(TOP_CONFIG)
 TOP_floorplan_INPUTS = $(TOP_RESULTS)/1_2_yosys.v $(TOP_SDC) $(TOP_CONFIG) $(TILE_VIEWS)/thc_tile.lef \
   $(addprefix $(TOP_HOOKS)/,scan_replace.tcl tracks.tcl fastroute.tcl macros.tcl rows.tcl pdn.tcl)
 TOP_pins_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) $(TOP_HOOKS)/pins.tcl
-TOP_place_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_SDC) $(TOP_CONFIG) $(TOP_ROOT)/flow/layer_rc.tcl $(filter %.lib,$(TILE_VIEW_FILES)) \
+TOP_place_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_SDC) $(TOP_CONFIG) $(filter %.lib,$(TILE_VIEW_FILES)) \
   $(addprefix $(TOP_HOOKS)/,pins.tcl scan_stitch.tcl)
 TOP_cts_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_CONFIG) $(addprefix $(TOP_HOOKS)/,pre_cts.tcl post_cts.tcl)
 TOP_grt_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_SDC) $(TOP_CONFIG) $(addprefix $(TOP_HOOKS)/,antenna_diodes.tcl fastroute.tcl)
@@ -45,8 +46,9 @@ TOP_final_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_CONFIG)
 
 $(TOP_STAMPS)/%.hash: top-force
 	@mkdir -p $(@D)
-	@{ echo "$(TOP_$*_INPUTS)" | tr ' ' '\n' | sed 's|.*/||'; cat $(TOP_$*_INPUTS) | sha256sum; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
+	@new=$@.new.$$$$; \
+	{ echo "$(TOP_$*_INPUTS)" | tr ' ' '\n' | sed 's|.*/||'; cat $(TOP_$*_INPUTS) | sha256sum; } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$*: inputs changed"; fi
 
 $(TOP_STAMPS)/floorplan.hash: $(TOP_RESULTS)/1_synth.odb $(TILE_VIEWS)/thc_tile.lef
 $(TOP_STAMPS)/pins.hash: $(TOP_RESULTS)/2_floorplan.odb

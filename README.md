@@ -81,10 +81,9 @@ it, given the tile views that CI wrote (`-D tile_views=...`). The placement of t
 strips and its own six scan chains are judged by `make signoff` only, which still places the top
 with the routed tile's views.
 
-`.ci/run` calls `make ci` with an empty HOME and needs the tools on PATH and `PDK_ROOT`. Measured
-on a clean checkout (commit a9c950d with this CI), on four CPUs with `CI_JOBS=3` and one thread for
-each other job, it took 14 minutes. The flow was done after 3 minutes and the tile's checks after
-8, so the top's mutants set the time.
+`.ci/run` calls `make ci` with an empty HOME and needs the tools on PATH and `PDK_ROOT`. On a
+clean checkout of commit c8c853f it took 9 minutes on this machine, with the committed thread
+settings; the top's mutants set the time.
 
 ## Building
 
