@@ -1,8 +1,8 @@
 # Standard-cell power at full load, idle and partial load
 
 POWER_BUILD := build/power
-POWER_RUNS := workload idle partial
-POWER_STA := sta -no_splash -exit checks/power.tcl
+POWER_RUNS := workload idle blanked partial
+POWER_STA := FLOW_HOME=$(FLOW_HOME) sta -no_splash -exit checks/power.tcl
 POWER_RESULTS := build/thc_top/results
 POWER_TILE_RESULTS := build/thc_tile/results
 POWER_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
@@ -21,7 +21,7 @@ POWER_CHECK = $(POWER_MAKE) $(POWER_BUILD)/$(1)/summary.log > $(POWER_BUILD)/$(1
 
 # check-power judges the final netlists with their parasitics. Until the top is routed,
 # power-synth (gate-level activity) and power-rtl (RTL activity) give estimates on the top's
-# synthesized netlist. Run them with -j3 to capture and analyse the three runs side by side.
+# synthesized netlist. Run them with -j4 to capture and analyse the four runs side by side.
 .PHONY: check-power power-synth power-rtl
 
 check-power:
@@ -93,17 +93,17 @@ $(addprefix $(POWER_BUILD)/$(1)/,$(addsuffix .power,$(POWER_RUNS))): $(POWER_BUI
 	@tail -1 $(POWER_BUILD)/$(1)/$$*.sta.log
 
 $(POWER_BUILD)/$(1)/summary.log: $(addprefix $(POWER_BUILD)/$(1)/,$(addsuffix .power,$(POWER_RUNS)))
-	@POWER_OUT=$(POWER_BUILD)/$(1) $(POWER_STA) > $$@.new 2>&1 || true
+	@POWER_OUT=$(POWER_BUILD)/$(1) POWER_RUNS="$(POWER_RUNS)" $(POWER_STA) > $$@.new 2>&1 || true
 	@tail -1 $$@.new | grep -q '^CHECK power PASS' || { cat $$@.new; tail -1 $$@.new | grep -q '^CHECK power FAIL' \
 		|| echo "CHECK power FAIL $(1): the summary stopped, see $$@.new"; exit 1; }
 	@mv $$@.new $$@
 endef
 
-# The final netlists are written from the databases, because the flow's netlists leave out
+# The routed netlists are written from the databases, because the flow's netlists leave out
 # cells that the parasitics connect.
 $(eval $(call power_variant,final,gate,final,$(POWER_RESULTS)/6_final.odb,$(POWER_RESULTS)/6_final.spef,$(POWER_TILE_RESULTS)/6_final.odb,$(POWER_TILE_RESULTS)/6_final.spef))
-$(eval $(call power_variant,synth,gate,synth,$(POWER_RESULTS)/1_2_yosys.v,,$(POWER_TILE_RESULTS)/6_final.v,$(POWER_TILE_RESULTS)/6_final.spef))
-$(eval $(call power_variant,rtl,rtl,rtl,$(POWER_RESULTS)/1_2_yosys.v,,$(POWER_TILE_RESULTS)/6_final.v,$(POWER_TILE_RESULTS)/6_final.spef))
+$(eval $(call power_variant,synth,gate,synth,$(POWER_RESULTS)/1_2_yosys.v,,$(POWER_TILE_RESULTS)/6_final.odb,$(POWER_TILE_RESULTS)/6_final.spef))
+$(eval $(call power_variant,rtl,rtl,rtl,$(POWER_RESULTS)/1_2_yosys.v,,$(POWER_TILE_RESULTS)/6_final.odb,$(POWER_TILE_RESULTS)/6_final.spef))
 
 .PHONY: clean-power
 clean-power:

@@ -57,6 +57,48 @@ tracing_off -scope "*.i_SRAM_1P_behavioral_bm_bist*"
 tracing_off -scope "*_pkg*"
 EOF
 
+  # Print hook
+  # The bench marks its window only by printing it, so the simulator's print routine is
+  # replaced by one that also tells power_tb, in the same time step, that a window line went out.
+  # The replacement is declared only to Verilator's own library, through a response file,
+  # because an include ahead of the model's precompiled header would disable that header.
+  cat > "$out/window_hook.h" <<'EOF'
+int power_printf(const char* format, ...);
+#define VL_PRINTF power_printf
+EOF
+  printf -- '-Os -include %s/window_hook.h\n' "$(realpath "$out")" > "$out/global.flags"
+  cat > "$out/window_hook.cpp" <<'EOF'
+#include <cstdarg>
+#include <cstdio>
+#include <string>
+#include "svdpi.h"
+#include "Vpower_tb__Dpi.h"
+
+int power_printf(const char* format, ...) {
+  va_list arguments;
+  va_start(arguments, format);
+  int length = vsnprintf(nullptr, 0, format, arguments);
+  va_end(arguments);
+  if (length < 0) {
+    return length;
+  }
+  std::string text(length + 1, '\0');
+  va_start(arguments, format);
+  vsnprintf(&text[0], text.size(), format, arguments);
+  va_end(arguments);
+  text.resize(length);
+  fputs(text.c_str(), stdout);
+
+  const bool start = text.rfind("FIGURE window_start_ns ", 0) == 0;
+  if (start || text.rfind("FIGURE window_end_ns ", 0) == 0) {
+    fflush(stdout);
+    svSetScope(svGetScopeFromName("power_tb"));
+    power_window(start ? 1 : 0);
+  }
+  return length;
+}
+EOF
+
   local files
   files="$(for file in $cells $SRAM_MODELS $sources $(design_files bench); do realpath "$file"; done)"
   # Verilator 5.046 stops in V3Localize (AstVarRef not under function) on the routed netlists,
@@ -64,11 +106,11 @@ EOF
   # are off (-O0). The main evaluation file of the routed netlists is about 18 MB, which takes
   # over 25 minutes to compile at -Os and under a minute at -O0.
   verilator --binary --timing --trace-saif --trace-underscore -j 4 --timescale 1ns/1ps -fno-localize -O0 \
-    -MAKEFLAGS OPT_FAST=-O0 \
+    -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS "OPT_GLOBAL=@$(realpath "$out")/global.flags" \
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
     -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
     --Mdir "$out/obj" --top-module power_tb -o power_tb \
-    "$out/trace.vlt" $files "$PWD/checks/power_tb.sv" > "$out/build.log" 2>&1 \
+    "$out/trace.vlt" $files "$PWD/checks/power_tb.sv" "$(realpath "$out")/window_hook.cpp" > "$out/build.log" 2>&1 \
     || { tail -30 "$out/build.log" >&2; echo "power.sh: build of $level failed" >&2; exit 1; }
 }
 
@@ -100,7 +142,7 @@ EOF
   mv "$verilog.new" "$verilog"
 }
 
-# Two runs of one test: the first finds the window and must pass, the second captures it.
+# One run of one test, which captures its window and gives its verdict
 capture() {
   local out=$1 test=$2 saif=$3
   local log=${saif%.saif}.sim.log
@@ -108,13 +150,36 @@ capture() {
   local clk
   clk=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
   [ -x "$binary" ] || { echo "power.sh: no simulator in $out" >&2; exit 1; }
+  rm -f "$saif" "$saif.raw" "$saif.window"
 
-  "$binary" +verilator+seed+1 "+test=$test" "+period_ns=$clk" > "$log" 2>&1 || true
-  local from to
-  from=$(awk '$1 == "FIGURE" && $2 == "window_start_ns" { print $3 }' "$log")
-  to=$(awk '$1 == "FIGURE" && $2 == "window_end_ns" { print $3 }' "$log")
-  [ -n "$from" ] && [ -n "$to" ] || { echo "power.sh: run $test prints no window" >&2; exit 1; }
+  "$binary" +verilator+seed+1 "+test=$test" "+period_ns=$clk" "+power_dump=$saif.raw" > "$log" 2>&1 || true
 
+  # Window
+  local starts ends from to
+  starts=$(grep -c '^FIGURE window_start_ns ' "$log" || true)
+  ends=$(grep -c '^FIGURE window_end_ns ' "$log" || true)
+  if [ "$starts" -eq 0 ] || [ "$ends" -eq 0 ]; then
+    echo "power.sh: run $test prints no window, see $log" >&2
+    exit 1
+  fi
+  if [ "$starts" -ne 1 ] || [ "$ends" -ne 1 ]; then
+    echo "power.sh: run $test prints $starts window starts and $ends ends, see $log" >&2
+    exit 1
+  fi
+  read -r from to < <(awk '/^power_tb: activity of bench.dut captured from / { print $7, $9 }' "$log") || true
+  if [ -z "$from" ] || [ -z "$to" ] || [ ! -f "$saif.raw" ]; then
+    echo "power.sh: capture of $test failed, see $log" >&2
+    exit 1
+  fi
+  if ! awk -v from="$from" -v to="$to" '
+      $1 == "FIGURE" && $2 == "window_start_ns" && ($3 - from > 0.05 || from - $3 > 0.05) { bad++ }
+      $1 == "FIGURE" && $2 == "window_end_ns" && ($3 - to > 0.05 || to - $3 > 0.05) { bad++ }
+      END { exit bad > 0 }' "$log"; then
+    echo "power.sh: run $test was captured from $from to $to ns, not over its printed window" >&2
+    exit 1
+  fi
+
+  # Verdict
   # A run that fails only after its window still gives valid activity. The idle run does so on
   # a netlist with scan chains, because its shift mode test after the window expects the RTL.
   if ! grep -q '^BENCH PASS' "$log"; then
@@ -129,17 +194,32 @@ capture() {
     echo "power.sh: run $test fails after its window ($late errors after $to ns), see $log" >&2
   fi
 
-  "$binary" +verilator+seed+1 "+test=$test" "+period_ns=$clk" \
-    "+power_dump=$saif.raw" "+power_from_ns=$from" "+power_to_ns=$to" > "${saif%.saif}.capture.log" 2>&1 || true
-  grep -q '^power_tb: activity of bench.dut captured' "${saif%.saif}.capture.log" \
-    || { echo "power.sh: capture of $test failed, see ${saif%.saif}.capture.log" >&2; exit 1; }
-
-  # Verilator counts DURATION from time zero, while T1 and TC start with $dumpvars, so the
-  # duration is set to the window.
-  local duration
-  duration=$(awk -v from="$from" -v to="$to" 'BEGIN { printf "%d", (to - from) * 1000 + 0.5 }')
-  grep -q '^(TIMESCALE 1ps)' "$saif.raw" || { echo "power.sh: unexpected SAIF time scale" >&2; exit 1; }
-  sed "s/^(DURATION [0-9]*)/(DURATION $duration)/" "$saif.raw" > "$saif.tmp"
+  # Duration
+  # Verilator counts DURATION and T0 from time zero, while T1 and TC start with $dumpvars. A
+  # file that does not end at the window end has gone on adding up after it.
+  local start_ps end_ps duration
+  start_ps=$(awk -v time="$from" 'BEGIN { printf "%.0f", time * 1000 }')
+  end_ps=$(awk -v time="$to" 'BEGIN { printf "%.0f", time * 1000 }')
+  duration=$((end_ps - start_ps))
+  grep -q '^(TIMESCALE 1ps)' "$saif.raw" || { echo "power.sh: unexpected SAIF time scale in $saif.raw" >&2; exit 1; }
+  if ! grep -q "^(DURATION $end_ps)\$" "$saif.raw"; then
+    echo "power.sh: $saif.raw has $(grep -m1 '^(DURATION' "$saif.raw" || echo 'no DURATION'), the window ends at $end_ps ps" >&2
+    exit 1
+  fi
+  if ! awk -v duration="$duration" '
+      /^\(DURATION [0-9]+\)$/ { print "(DURATION " duration ")"; next }
+      match($0, /\(T0 [0-9]+\) \(T1 [0-9]+\)/) {
+        split(substr($0, RSTART, RLENGTH), field, /[ ()]+/)
+        if (field[5] + 0 > duration + 0) {
+          long++
+        }
+        $0 = substr($0, 1, RSTART - 1) sprintf("(T0 %.0f) (T1 %s)", duration - field[5], field[5]) substr($0, RSTART + RLENGTH)
+      }
+      { print }
+      END { exit long > 0 }' "$saif.raw" > "$saif.tmp"; then
+    echo "power.sh: $saif.raw has nets high for longer than the window of $duration ps" >&2
+    exit 1
+  fi
   rm -f "$saif.raw"
   printf '%s %s %s\n' "$test" "$from" "$to" > "$saif.window"
   mv "$saif.tmp" "$saif"

@@ -1,10 +1,14 @@
 # Standard-cell power of thc_top at full load, at idle and at partial load
 
 set out $::env(POWER_OUT)
-set runs {workload idle partial}
+set runs {workload idle blanked partial}
+if {[info exists ::env(POWER_RUNS)]} {
+  set runs $::env(POWER_RUNS)
+}
 
 # Ratio limits of the standard-cell power to the workload's, in percent
 set limit(idle) 15.0
+set limit(blanked) 15.0
 set limit(partial) 55.0
 
 proc fail {message} {
@@ -23,16 +27,30 @@ proc watts {value} {
   format "%.3f mW" [expr {$value * 1e3}]
 }
 
-# Summary of the three runs
+# Summary of the runs
 if {![info exists ::env(POWER_RUN)]} {
+  if {[lindex $runs 0] ne "workload"} {
+    fail "the runs ($runs) do not begin with the workload"
+  }
+  set judged [lrange $runs 1 end]
+  foreach run $judged {
+    if {![info exists limit($run)]} {
+      fail "no limit for the $run run"
+    }
+  }
   foreach run $runs {
     need_file $out/$run.power "result of the $run run"
     set channel [open $out/$run.power]
     set result($run) [read $channel]
     close $channel
+    foreach key {by_unit by_clock} {
+      if {![dict exists $result($run) $key]} {
+        fail "the $run result has no breakdown ($key), rerun its analysis"
+      }
+    }
   }
 
-  foreach run {idle partial} {
+  foreach run $judged {
     if {[dict get $result($run) basis] ne [dict get $result(workload) basis]} {
       fail "the $run and workload results rest on different inputs"
     }
@@ -56,7 +74,7 @@ if {![info exists ::env(POWER_RUN)]} {
 
   set verdict PASS
   set line ""
-  foreach run {idle partial} {
+  foreach run $judged {
     set ratio($run) [expr {100.0 * [dict get $result($run) cells] / $workload}]
     puts [format "%s / workload: %.1f%% (limit %.0f%%)" $run $ratio($run) $limit($run)]
     if {$ratio($run) > $limit($run)} {
@@ -64,26 +82,73 @@ if {![info exists ::env(POWER_RUN)]} {
     }
     append line [format " %s=%.1f%%" $run $ratio($run)]
   }
+
+  # Breakdowns side by side
+  # The workload's share is of its own total, the other runs' percentages are of the same row
+  # at full load.
+  foreach {title key} {unit by_unit "part of the clock network" by_clock} {
+    puts ""
+    set header [format "%-28s %18s" $title "workload mW share"]
+    foreach run $judged {
+      append header [format " %20s" "$run mW of full"]
+    }
+    puts $header
+    set rows [dict keys [dict get $result(workload) $key]]
+    foreach run $judged {
+      if {[dict keys [dict get $result($run) $key]] ne $rows} {
+        fail "the $run and workload breakdowns by $title have different rows"
+      }
+    }
+    foreach row [concat $rows total] {
+      foreach run $runs {
+        set value($run) [expr {$row eq "total" ? [dict get $result($run) cells] : [dict get $result($run) $key $row]}]
+      }
+      set text [format "%-28s %10.3f %6.1f%%" $row [expr {$value(workload) * 1e3}] [expr {100.0 * $value(workload) / $workload}]]
+      foreach run $judged {
+        if {$value(workload) > 0.0} {
+          append text [format " %12.3f %6.1f%%" [expr {$value($run) * 1e3}] [expr {100.0 * $value($run) / $value(workload)}]]
+        } else {
+          append text [format " %12.3f %7s" [expr {$value($run) * 1e3}] -]
+        }
+      }
+      puts $text
+    }
+  }
+
   # Units side by side
   set units {}
   foreach run $runs {
     lappend units {*}[dict keys [dict get $result($run) units]]
   }
-  puts [format "%-26s %10s %10s %10s %8s %10s %10s %10s" unit workload idle partial partial% "clock" sequential combinational]
+  puts ""
+  set header [format "%-26s" unit]
+  foreach run $runs {
+    append header [format " %10s" $run]
+  }
+  if {[info exists result(partial)]} {
+    append header [format " %8s %10s %10s %10s" partial% "clock" sequential combinational]
+  }
+  puts $header
   foreach unit [lsort -unique $units] {
     set row [format "%-26s" $unit]
     foreach run $runs {
       set value($run) [expr {[dict exists $result($run) units $unit total] ? [dict get $result($run) units $unit total] : 0.0}]
       append row [format " %10.4f" [expr {$value($run) * 1e3}]]
     }
-    append row [expr {$value(workload) > 0.0 ? [format " %7.1f%%" [expr {100.0 * $value(partial) / $value(workload)}]] : [format " %8s" -]}]
-    foreach class {clock sequential combinational} {
-      set part [expr {[dict exists $result(partial) units $unit $class] ? [dict get $result(partial) units $unit $class] : 0.0}]
-      append row [format " %10.4f" [expr {$part * 1e3}]]
+    if {[info exists result(partial)]} {
+      append row [expr {$value(workload) > 0.0 ? [format " %7.1f%%" [expr {100.0 * $value(partial) / $value(workload)}]] : [format " %8s" -]}]
+      foreach class {clock sequential combinational} {
+        set part [expr {[dict exists $result(partial) units $unit $class] ? [dict get $result(partial) units $unit $class] : 0.0}]
+        append row [format " %10.4f" [expr {$part * 1e3}]]
+      }
     }
     puts $row
   }
-  puts "(mW; the last three columns are the partial run)"
+  if {[info exists result(partial)]} {
+    puts "(mW; the last three columns are the partial run)"
+  } else {
+    puts "(mW)"
+  }
 
   if {[dict get $result(workload) estimate]} {
     append line " (estimate)"
@@ -194,6 +259,108 @@ proc partition {name} {
   return top
 }
 
+# Groups of the breakdown
+set top_groups {
+  u_shot_input "shot input"
+  u_shot_output "shot output"
+  u_deposit deposit
+  u_interp interpolator
+  g_state* "state feeders"
+  u_energy_feeder "energy feeder"
+  u_disp_feeder "displacement feeder"
+  u_sweep_seq "sweep sequencer"
+  u_config "configuration (hclk)"
+}
+
+proc top_group {unit} {
+  foreach {pattern group} $::top_groups {
+    if {[string match $pattern $unit]} {
+      return "top $group"
+    }
+  }
+  return "top rest"
+}
+
+proc breakdown_units {tile_names} {
+  set rows $tile_names
+  foreach {pattern group} $::top_groups {
+    lappend rows "top $group"
+  }
+  lappend rows "top rest"
+  return $rows
+}
+
+proc clock_part_name {part} {
+  return [dict get {trunk "clock trunk" gates "clock gates" gated "gated trees" data data} $part]
+}
+
+proc breakdown_clock_rows {} {
+  set rows {}
+  foreach side {top tiles} {
+    foreach part {trunk gates gated data} {
+      lappend rows "$side [clock_part_name $part]"
+    }
+  }
+  return $rows
+}
+
+# Clock network from the clock ports
+# The walk goes through buffers, inverters and the tile boundary, and a clock gate's output
+# starts a gated tree. Antenna diodes go with the part of their net. Registers are listed with
+# the part that clocks them, and cells that take a clock in another way are returned apart.
+proc clock_network {} {
+  set clock_cell [dict create]
+  set gates [dict create]
+  set registers [dict create]
+  set stray {}
+  set seen [dict create]
+  set nets {}
+  foreach port {clk hclk} {
+    lappend nets [list [get_nets $port] trunk]
+  }
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach item $nets {
+      lassign $item net part
+      foreach pin [get_pins -quiet -of_objects $net] {
+        set name [get_full_name $pin]
+        if {[dict exists $seen $name] || [get_property $pin direction] ne "input"} {
+          continue
+        }
+        dict set seen $name 1
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_hierarchical]} {
+          lappend next [list [get_nets $name] $part]
+          continue
+        }
+        set ref [get_property $cell ref_name]
+        set cell_name [get_full_name $cell]
+        set lib_pin [get_property $pin lib_pin_name]
+        set output [get_nets -quiet -of_objects [get_pins -quiet -of_objects $cell -filter "direction == output"]]
+        if {[regexp {^sg13g2_(buf|inv)_} $ref]} {
+          dict set clock_cell $cell_name $part
+          if {$output ne "" && $output ne "NULL"} {
+            lappend next [list $output $part]
+          }
+        } elseif {[string match *lgcp* $ref] && $lib_pin eq "CLK"} {
+          dict set gates $cell_name 1
+          if {$output ne "" && $output ne "NULL"} {
+            lappend next [list $output gated]
+          }
+        } elseif {[regexp {^sg13g2_s?df} $ref] && $lib_pin eq "CLK"} {
+          dict set registers $cell_name [list $part $cell $pin]
+        } elseif {[string match sg13g2_antenna* $ref]} {
+          dict set clock_cell $cell_name $part
+        } elseif {![string match RM_IHPSG13_* $ref]} {
+          lappend stray "$cell_name/$lib_pin"
+        }
+      }
+    }
+    set nets $next
+  }
+  return [list $clock_cell $gates $registers $stray]
+}
+
 # Owning instance, then the flattened net name inside it
 proc rtl_pins {path name} {
   set owner ""
@@ -234,7 +401,7 @@ if {[catch {
   set top_spef [expr {[info exists ::env(POWER_TOP_SPEF)] ? $::env(POWER_TOP_SPEF) : ""}]
   set tile_spef [expr {[info exists ::env(POWER_TILE_SPEF)] ? $::env(POWER_TILE_SPEF) : ""}]
   set corner [expr {[info exists ::env(POWER_CORNER)] ? $::env(POWER_CORNER) : "typ"}]
-  file delete -force $out/$run.power
+  file delete -force $out/$run.power $out/$run.report
 
   # Inputs
   need_file $top_netlist "top netlist"
@@ -256,7 +423,8 @@ if {[catch {
   set sram_corner_name(typ) typ_1p20V_25C
   set sram_corner_name(slow) slow_1p08V_125C
   set sram_corner_name(fast) fast_1p32V_m55C
-  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_name($corner).lib
+  # Standard cells from the flow's platform, whose Liberty revision the flow and sign-off use
+  read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$corner_name($corner).lib
   foreach sram {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
     read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_corner_name($corner).lib
   }
@@ -663,6 +831,134 @@ if {[catch {
   }
   puts [format "  %-40s %17s %10s" "logic, clock trunk, ungated registers" "" [watts [expr {$cells - $branch_total}]]]
 
+  # Breakdown by unit
+  # The tiles are counted whole. Top cells go to the group of the unit that owns them, as
+  # found above from their names and neighbours.
+  set unit_power [dict create]
+  set tile_names [lmap tile $tiles {get_full_name $tile}]
+  foreach row [breakdown_units $tile_names] {
+    dict set unit_power $row 0.0
+  }
+  foreach entry $leaf_power {
+    lassign $entry total name
+    set head [lindex [split $name /] 0]
+    if {[string first / $name] > 0 && [lsearch -exact $tile_names $head] >= 0} {
+      set row $head
+    } else {
+      set row [top_group [expr {[dict exists $owner $name] ? [dict get $owner $name] : ""}]]
+    }
+    if {![dict exists $unit_power $row]} {
+      fail "$run: cell $name falls in no unit ($row)"
+    }
+    dict set unit_power $row [expr {[dict get $unit_power $row] + $total}]
+  }
+
+  # Breakdown by part of the clock network
+  lassign [clock_network] clock_cell clock_gates registers stray
+  puts "clock network: [dict size $clock_cell] buffers and other cells, [dict size $clock_gates] clock gates,\
+    [dict size $registers] registers ([llength [lsearch -all -index 0 -exact [dict values $registers] trunk]] ungated)"
+  if {[llength $stray] > 0} {
+    puts "cells clocked otherwise, counted as data: [llength $stray], first [lrange $stray 0 4]"
+  }
+
+  set flops [get_cells -hierarchical -filter "ref_name =~ sg13g2_*df*"]
+  if {[llength $flops] != [dict size $registers]} {
+    set missed {}
+    foreach flop $flops {
+      if {![dict exists $registers [get_full_name $flop]]} {
+        lappend missed [get_full_name $flop]
+      }
+    }
+    fail "$run: [llength $missed] registers are not reached from the clock ports, first [lrange $missed 0 4]"
+  }
+
+  # Clock pins of the registers
+  # OpenSTA gives a register's internal power as one figure. The clock pin's share is the
+  # difference made by doubling the pin's toggle rate, both rates being set on the pin. The
+  # ideal clocks would override the rates on the ungated registers, so they are removed first,
+  # once the rates of this analysis have been read. Each change of activity makes OpenSTA
+  # propagate them all again at the next query, so the pins are set together before a query.
+  set clock_rate [dict create]
+  dict for {name register} $registers {
+    lassign $register part cell pin
+    dict set clock_rate $name [lrange [get_property $pin activity] 0 1]
+  }
+  delete_clock [all_clocks]
+  foreach scale {1.0 2.0} {
+    dict for {name register} $registers {
+      lassign $register part cell pin
+      lassign [dict get $clock_rate $name] density duty
+      set_power_activity -pins $pin -density [expr {$scale * $density * 1e-9}] -duty $duty
+    }
+    dict for {name register} $registers {
+      lassign $register part cell pin
+      set density [expr {$scale * [lindex [dict get $clock_rate $name] 0]}]
+      set set_density [lindex [get_property $pin activity] 0]
+      if {abs($set_density - $density) > 1e-3 * max(1.0, $density)} {
+        fail "$run: the clock rate of $name set to $density reads back as $set_density"
+      }
+      set register_internal($scale,$name) [lindex [sta::instance_power $cell $scene] 0]
+    }
+  }
+  set clock_pin [dict create]
+  dict for {name register} $registers {
+    set share [expr {$register_internal(2.0,$name) - $register_internal(1.0,$name)}]
+    if {$share < -1e-12} {
+      fail "$run: the clock pin of $name takes [watts $share]"
+    }
+    dict set clock_pin $name [expr {max(0.0, $share)}]
+  }
+
+  set clock_power [dict create]
+  foreach row [breakdown_clock_rows] {
+    dict set clock_power $row 0.0
+  }
+  foreach entry $leaf_power {
+    lassign $entry total name ref instance
+    set side [expr {[string first / $name] > 0 && [lsearch -exact $tile_names [lindex [split $name /] 0]] >= 0 ? "tiles" : "top"}]
+    if {[dict exists $clock_cell $name]} {
+      set share [list [dict get $clock_cell $name] $total]
+    } elseif {[dict exists $registers $name]} {
+      set pin_power [dict get $clock_pin $name]
+      set share [list [lindex [dict get $registers $name] 0] $pin_power data [expr {$total - $pin_power}]]
+    } elseif {[dict exists $clock_gates $name]} {
+      lassign [sta::instance_power $instance $scene] internal switching leakage
+      set share [list gates [expr {$internal + $leakage}] gated $switching]
+    } else {
+      set share [list data $total]
+    }
+    foreach {part value} $share {
+      set row "$side [clock_part_name $part]"
+      dict set clock_power $row [expr {[dict get $clock_power $row] + $value}]
+    }
+  }
+
+  # Both breakdowns must come to the standard-cell total. OpenSTA adds up the design's power
+  # in single precision, where the many small cells round away, so the two can differ by
+  # about 2 parts in 1e4.
+  foreach {what table} [list unit $unit_power "clock network" $clock_power] {
+    set sum 0.0
+    dict for {row value} $table {
+      set sum [expr {$sum + $value}]
+    }
+    if {abs($sum - $cells) > 5e-4 * $cells} {
+      fail "$run: the breakdown by $what comes to [watts $sum], the standard cells to [watts $cells]"
+    }
+  }
+
+  set report [format "Standard-cell power of the %s run from %s to %s ns, %s\n\n" $run $from_ns $to_ns [watts $cells]]
+  foreach {title table} [list unit $unit_power "part of the clock network" $clock_power] {
+    append report [format "%-28s %10s %8s\n" $title mW %]
+    dict for {row value} $table {
+      append report [format "%-28s %10.3f %7.1f%%\n" $row [expr {$value * 1e3}] [expr {100.0 * $value / $cells}]]
+    }
+    append report [format "%-28s %10.3f %7.1f%%\n\n" total [expr {$cells * 1e3}] 100.0]
+  }
+  set channel [open $out/$run.report w]
+  puts -nonewline $channel $report
+  close $channel
+  puts -nonewline $report
+
   set estimate [expr {$activity_kind eq "rtl" || $top_spef eq "" || $tile_spef eq ""}]
   set basis "$corner corner, $activity_kind activity, top [file tail $top_netlist]"
   append basis [expr {$top_spef eq "" ? " without parasitics" : " with [file tail $top_spef]"}]
@@ -677,7 +973,7 @@ if {[catch {
     sequential [dict get $group_total sequential] combinational [dict get $group_total combinational] \
     clock [dict get $group_total clock] macros [dict get $group_total macros] \
     annotated $coverage activity "[file tail $activity] $from_ns-$to_ns ns" \
-    basis $basis estimate $estimate units $breakdown]
+    basis $basis estimate $estimate units $breakdown by_unit $unit_power by_clock $clock_power]
   close $channel
   puts "$run: standard cells [watts $cells], macros [watts [dict get $group_total macros]], annotated $coverage"
 } message]} {

@@ -6,22 +6,48 @@ module power_tb;
   thc_tb bench ();
 
   string dump_file;
-  real from_ns;
-  real to_ns;
+  bit capture = 0;
+  bit opened = 0;
+  bit closing = 0;
+  realtime from_ns;
 
-  // The run stops at the end of the window, so the activity file covers exactly the window.
-  // Whether the run passes is taken from a first run of the same build without capture.
-  initial begin
-    if ($value$plusargs("power_dump=%s", dump_file)) begin
-      if (!$value$plusargs("power_from_ns=%f", from_ns) || !$value$plusargs("power_to_ns=%f", to_ns) || to_ns <= from_ns) begin
-        $fatal(1, "power_tb: +power_dump needs +power_from_ns and +power_to_ns, in this order");
+  // The simulator's print hook calls this when the bench prints a window line, in the same
+  // time step. The dump opens there, so the first values are those at the end of the start
+  // step. The run itself goes on to its end and gives its own verdict.
+  export "DPI-C" function power_window;
+
+  function void power_window(input int opening);
+    if (!capture) begin
+      return;
+    end
+    if (opening != 0) begin
+      if (opened) begin
+        $display("power_tb: a second window start at %0.3f ns", $realtime);
+        capture = 0;
+        return;
       end
-      #(from_ns);
       $dumpfile(dump_file);
       $dumpvars(0, bench.dut);
-      #(to_ns - from_ns);
-      $display("power_tb: activity of bench.dut captured from %0.1f to %0.1f ns", from_ns, to_ns);
-      $finish;
+      from_ns = $realtime;
+      opened = 1;
+    end else if (!opened) begin
+      $display("power_tb: a window end at %0.3f ns without a start", $realtime);
+      capture = 0;
+    end else begin
+      closing = 1;
+    end
+  endfunction
+
+  // The SAIF writer ignores $dumpoff and keeps adding up until its file is closed, so the file
+  // is closed here. The close comes one step of the time precision after the window end, once
+  // the end step has been traced and before anything later is.
+  initial begin
+    capture = $value$plusargs("power_dump=%s", dump_file);
+    if (capture) begin
+      wait (closing);
+      #0.001;
+      $c("vlSymsp->_traceDumpClose();");
+      $display("power_tb: activity of bench.dut captured from %0.3f to %0.3f ns", from_ns, $realtime - 0.001);
     end
   end
 

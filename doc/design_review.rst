@@ -8,7 +8,9 @@ faults that they could show with a failing case. The plan was then fixed, and th
 keeps the result. Cases 11 to 16 were found later by reading the plan.
 
 Every case names the testbench run or flow run that covers it. The testbench runs are workload,
-idle, partial, step320, ahb, resets, edges, gaps, cold, decay and residue. The flow runs are the
+idle, partial, step320, ahb, resets, edges, gaps, cold, decay, residue and crossing, and the
+power check also runs blanked (workload traffic, then the beam blanked until the steady skip
+holds). The flow runs are the
 first top placement (utilization by strip and global-route overflow) and the floorplan check
 (pin sides, channels and macro orientation).
 
@@ -173,7 +175,9 @@ first top placement (utilization by strip and global-route overflow) and the flo
        from 8c + 9 to 8c + 16, and halo_dn_in of tile 3 is tied to zero, so both registers and
        their zero flags load the values they already hold. The same fault in tiles 0 to 2 loads
        row 0 of column c + 1 of the band below and does show.
-     - Equivalence proof. Testbench run workload covers the fault in tiles 0 to 2
+     - Not proved. A probe on a copy of the RTL counted every extra load in all twelve
+       testbench runs: in tile 3 each reloaded the value held, in tiles 0 to 2 most differed.
+       Testbench run workload covers the fault in tiles 0 to 2
    * - 18
      - The window count of tile 2 loses its reset (mutant u_tile2.u_control.window_index never
        reset), so a compute reset in mid-sweep leaves it at a stale value. It survived the
@@ -184,8 +188,9 @@ first top placement (utilization by strip and global-route overflow) and the flo
        position 8, one edge before any valid node reaches the window, and the edges decoded
        from the stale count steer only windows of invalid nodes, which load neither the
        arithmetic nor the output registers.
-     - Equivalence proof. Testbench runs resets and crossing reset the compute domain at
-       points spread over the sweep
+     - Not proved. The same probe found no valid node at window position 8 or 9 without a
+       restart since reset, in any tile or run. Testbench runs resets and crossing reset the
+       compute domain at points spread over the sweep
    * - 19
      - The partial-load power window covered the first 36 steps, while residues of the weak
        decay (k_R = 30, k_S = 20) were still spreading. About 660 of the 1,024 nodes were
@@ -225,13 +230,18 @@ These were found by reasoning or by probes and have no fix yet.
   tile 1 to tile 2 is the worst hold path in flat timing. Only the flat check sees it.
 - Mutants that survive the testbench are listed in the pending list of the sign-off
   configuration with their names.
-- Partial-load power rests on cold nodes. Rounding half up keeps an isolated value below
-  2048 / k_R from ever decaying, so with the weak decay of the testbench (k_R = 30, k_S = 20)
-  small residues spread over the whole grid. At the end of the partial run's 36 steps, 80%,
-  84%, 77% and 16% of the nodes of bands 0 to 3 were nonzero and still rising, so a longer
-  window reads a higher ratio than the one measured.
+- Partial-load power does not follow the load. Rounding half up keeps an isolated value below
+  2048 / k_R from ever decaying, and at the testbench's weak decay (k_R = 30, k_S = 20) the
+  heat of a quarter of the window spreads over the whole grid: the settled partial window has
+  about 988 of 1,024 nodes nonzero, and in the reference model 69% to 97% of each band's nodes
+  still change in every sweep after step 105. The sweep therefore costs about as much at
+  partial load as at full load. Skipping bands or columns that have not changed for two sweeps
+  was evaluated in the model and would skip none in the settled window.
+- The grid takes about 380 steps (0.9 ms at STEP = 320) after the beam is blanked before the
+  steady skip holds, and sweeps at about full power until then.
 - The displacement feeder keeps a copy of the buffer select that it refreshes while a sweep is
   active. This is exact only while the first displacement write of a sweep comes at least two
   cycles after the step start (it comes about twenty cycles after).
-- The flow's nominal extraction reads long nets with slow edges 0.3 to 0.5 ns faster than the
-  max RC extraction of sign-off, so a path that the flow closes can still miss at sign-off.
+- The flow's nominal parasitics read setup up to 0.49 ns better than sign-off's at slow and
+  hold up to 0.10 ns better at fast (top-flow-20, endpoint by endpoint), so a path that the
+  flow closes can still miss at sign-off. The margins cover one endpoint in twenty.
