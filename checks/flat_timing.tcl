@@ -392,6 +392,19 @@ foreach group [lsort [dict keys $groups]] {
     [percentile $values 0.5] [percentile $values 0.95] [lindex $values end]]
 }
 
+# Insertion delay of hclk, for the integration notes
+set fabric {}
+if {[llength [get_clocks -quiet hclk]]} {
+  foreach pin [all_registers -clock [get_clocks hclk] -edge_triggered -clock_pins] {
+    lappend fabric [latency $pin]
+  }
+}
+if {[llength $fabric]} {
+  set fabric [lsort -real $fabric]
+  puts [format "flat_timing: %s %s hclk    %5d flops, latency min %.3f median %.3f max %.3f ns" \
+    $corner $mode [llength $fabric] [lindex $fabric 0] [percentile $fabric 0.5] [lindex $fabric end]]
+}
+
 # The tile pin arrival is taken at the first cell of the tile's own tree.
 if {$design eq "thc_top"} {
   foreach tile $tiles {
