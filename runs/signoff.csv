@@ -1,22 +1,25 @@
 name,figure,value
 thc_tile,bench_cycles,15164
+thc_tile,bench_partial_nonzero_nodes,995.1
+thc_tile,bench_partial_settled_step,123
+thc_tile,bench_partial_steps,134
 thc_tile,bench_shot_interval_cycles,2
 thc_tile,bench_shot_latency_cycles,12
 thc_tile,bench_sweep_cycles,286
 thc_tile,bench_window_end_ns,109933
 thc_tile,bench_window_start_ns,553.1
-thc_tile,cell_area_um2,298716
+thc_tile,cell_area_um2,301448
 thc_tile,core_area_um2,509099
 thc_tile,die_area_um2,519107
 thc_tile,excepted_endpoints,0
 thc_tile,exceptions,4
-thc_tile,hold_slack_ns,0.039382
+thc_tile,hold_slack_ns,0.012933
 thc_tile,period_ns,7.272
-thc_tile,power_mw,29.7286
-thc_tile,setup_slack_ns,0.183197
+thc_tile,power_mw,30.4163
+thc_tile,setup_slack_ns,0.16473
 thc_tile,synth_cells,15946
 thc_tile,timed_endpoints,8834
-thc_tile,wire_length_um,648818
+thc_tile,wire_length_um,683541
 thc_top,bench_cycles,15164
 thc_top,bench_shot_interval_cycles,2
 thc_top,bench_shot_latency_cycles,12

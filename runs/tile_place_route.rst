@@ -56,3 +56,44 @@ density was left as it is.
 (``make tile-final tile-abstract``). The zero detect on ``feed_in_*`` feeds clock-gate enables,
 which took most of the margin: the flow's final worst setup slack went from +0.57 to +0.08 ns,
 with TNS 0, and utilization from 57.4% to 57.9%. No sign-off run has been taken on this layout.
+
+tile-flow-7: cells spread, antenna data on the abstract
+-------------------------------------------------------
+
+In tile-flow-6 the cells filled the north and east of the core and left its south-west quarter
+empty, so the local density was far above the planned 58%. The placer's target density was
+0.65 against a placed utilization of about 51.5%. tile-flow-7 sets it to 0.56, just above the
+placed utilization, and the cells now cover the whole core but for a small patch at the
+south-west corner (``img/thc_tile_routed.png``, drawn by ``flow/picture.py``).
+
+The same run writes antenna areas on the abstract's pins (311 of 312; test_mode reaches no cell
+in the tile) and each timing view from parasitics with sign-off's capacitance scale. A clean
+rebuild in ``make signoff`` gave a byte-identical DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tile-flow-6
+     - tile-flow-7
+   * - Placement density
+     - 0.65
+     - 0.56
+   * - Routed utilization
+     - 58.7%
+     - 59.2%
+   * - Wire length
+     - 648,820 um
+     - 683,541 um
+   * - Sign-off setup / hold slack
+     - +0.183 / +0.039 ns
+     - +0.165 / +0.013 ns
+   * - Static IR drop
+     - 0.14%
+     - 0.11%
+   * - Sign-off verdict
+     - PASS
+     - PASS
+
+Spreading cost 5% more wire and 0.026 ns of hold. The run was signed off with ``--record``, which
+renewed the tile's figures in ``signoff.csv``.
