@@ -97,8 +97,8 @@ Tile pins
      - Tracks on the edge
    * - North
      - 184 (clock, reset, scan, cfg, feed_in, feed_out)
-     - Metal2, Metal4
-     - 2,095 per layer at 0.42 um
+     - Metal2
+     - 2,095 at 0.42 um
    * - West
      - 64 (halo_up_in, halo_up_out)
      - Metal3
@@ -224,12 +224,12 @@ Top pins
      - Tracks available
    * - North
      - 74 (shot_in_valid, shot_in_ready, shot_in_data)
-     - the 150 um gap in the north macro row, Metal2 and Metal4
-     - 357 per layer at 0.42 um
+     - the 150 um gap in the north macro row, Metal2
+     - 357 at 0.42 um
    * - South
      - 73 (shot_out_valid, shot_out_data)
-     - the 220 um column east of tile 3, Metal2 and Metal4
-     - 523 per layer at 0.42 um
+     - the 220 um column east of tile 3, Metal2
+     - 523 at 0.42 um
    * - West
      - 132 (4 clock and reset, 82 AHB-Lite, 46 scan and test)
      - whole edge, Metal3

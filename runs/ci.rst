@@ -1,0 +1,48 @@
+Landing checks in less time
+===========================
+
+CI took 27 to 30 minutes, against the 20 aimed at, because the top was placed with the views of
+the routed tile: CI had to route the tile first. The requirements ask only for the main
+partition through global placement, and for the top's floorplan and early sign-off.
+
+Change
+------
+
+- The tile goes through the flow's global placement, where its scan chains are stitched, and
+  is then only legalized (``flow/tile/legalize.tcl``). Global placement alone failed the
+  placement check with 16,224 cells off their sites (DPL-0033), so legalization is the least
+  that lets the check tell an illegal placement. Utilization is 51.4% there, 51.9% after a full
+  placement.
+- CI writes the tile's LEF and Liberty from the tile's floorplan, whose outline and pins are
+  final; its LEF came out byte-identical to the routed tile-flow-6 LEF. The top is built in a
+  folder of its own through its floorplan, with macros and pins placed (pins on a copy of the
+  floorplan, which skips the first global placement).
+- The floorplan check has a floorplan stage. It still checks the outline, all 14 macros, the
+  aspect ratio, the tile row and channels, the keep-outs, the strips, the pin sides, the tiles'
+  chains through the top and the routing layers. Cell placement, strip utilization and the top's
+  own chains are left to ``make signoff``.
+- The top's early sign-off reads the tile views that CI wrote, through the ``tile_views`` entry
+  of its configuration (``-D tile_views=...``).
+- The two sign-off runs and the flow run side by side, each in its own folder.
+
+Result
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Time
+     - Result
+   * - Clean checkout, four CPUs, reduced threads
+     - a9c950d with the change
+     - 14 min 6 s
+     - pass
+   * - Clean checkout, committed settings
+     - c8c853f
+     - 9 min 1 s
+     - pass
+
+The top's mutants set the time. The first try failed: with the flow run at ``-j2``, ORFS ran
+its steps in parallel, so both ORFS calls now run with ``-j1``.
