@@ -12,6 +12,11 @@ fail() {
 }
 
 [ -f "$gds" ] || fail "missing $gds"
+
+# The deck resolves relative paths from the GDS's folder.
+gds=$(realpath "$gds")
+mkdir -p "$out"
+out=$(realpath "$out")
 deck_dir=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 [ -f "$deck_dir/antenna.drc" ] || fail "missing the kit's antenna deck"
 mkdir -p "$out"

@@ -90,6 +90,8 @@ export TOP_FLOW_SDC = $(SDC_FILE)
 # hold at fast up to 0.06 ns worse on one in twenty. Estimates with sign-off's scale were tried
 # in top-flow-21, but global routing then found 151 endpoints short by up to 0.77 ns, and its
 # repair buffers congested the incremental route.
+# Layer capacitance as extracted from a routed top
+export LAYER_PARASITICS_FILE = $(TOP_ROOT)/flow/layer_rc.tcl
 export SETUP_SLACK_MARGIN = 0.2
 export HOLD_SLACK_MARGIN = 0.08
 
