@@ -5,7 +5,8 @@ One line per decisive run. Slack figures are at the slow corner for setup and th
 for hold, from the flow's own reports, except in runs whose stage names a sign-off run, where
 they are sign-off's. Records: first synthesis and the tile count, tile placement and routing,
 top first placement, top scan, clock tree and routing, top clock skew trial, top after
-re-pipelining, first sign-off runs of both levels. ``signoff.csv`` holds the figures that
+re-pipelining, first sign-off runs of both levels, flow against sign-off timing, antennas across the tile
+edges, top closure after top-flow-20, partial-load power, CI. ``signoff.csv`` holds the figures that
 ``signoff run --record`` wrote for the layouts in the last rows.
 
 .. list-table::
@@ -164,3 +165,39 @@ re-pipelining, first sign-off runs of both levels. ``signoff.csv`` holds the fig
      - 0
      - 0
      - 587,838
+   * - tile-flow-7
+     - thc_tile
+     - GDS, sign-off
+     - +0.165
+     - 0
+     - +0.013
+     - 0
+     - 0
+     - 301,448
+   * - top-flow-21
+     - thc_top
+     - global route, stopped
+     - -0.77 (before repair)
+     - 
+     - 
+     - GRT-0232 after repair
+     - 
+     - 
+   * - top-flow-22
+     - thc_top
+     - GDS, sign-off (make signoff, clean checkout)
+     - -1.328
+     - -2.41
+     - +0.024
+     - 0
+     - 0
+     - 595,183
+   * - top-flow-23
+     - thc_top
+     - GDS, sign-off
+     - -0.357
+     - -0.628
+     - +0.037
+     - 0
+     - 0
+     - 594,011

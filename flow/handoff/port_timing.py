@@ -189,7 +189,8 @@ def main():
         kind = parts[0]
         if kind not in ("setup", "hold", "output_setup"):
             continue
-        parsed = re.match(r"([-0-9.eE+]+) ns .*?, (\S+) to (\S+)$", item["text"])
+        # A missed item names its path the same way, followed by the count of missing endpoints.
+        parsed = re.match(r"([-0-9.eE+]+) ns .*?, (\S+) to (\S+?)(?:;.*)?$", item["text"])
         if not parsed:
             problems.append(f"unparsed item {item['name']}: {item['text']}")
             continue
