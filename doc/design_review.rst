@@ -203,6 +203,16 @@ first top placement (utilization by strip and global-route overflow) and the flo
        same bound, and the run fails if the count has not settled by step 200.
      - Testbench run partial
 
+   * - 20
+     - At partial load the settled grid has about 988 of 1,024 nodes nonzero and 69% to 97% of
+       each band's nodes change in every sweep, so a skip of bands or columns unchanged for two
+       sweeps (evaluated in the reference model) would skip none of the settled sweeps, and the
+       partial ratio reads 90.1% against 55%.
+     - serious
+     - None found within the loads' definitions. The skip was not built. The miss stands in the
+       pending list.
+     - Power check, runs partial and blanked
+
 Budgets that held
 -----------------
 

@@ -1,150 +1,475 @@
 Saloum-THC integration notes
 ============================
 
-Saloum-THC is delivered as one hard macro, thc_top, of about 3,900 x 1,115 um, with the four
-tiles and ten SRAM macros inside. It fits the slot between the shot decoder (north) and the
-deflection formatter (south). These notes cover what the chip needs to place, supply, clock
-and program it.
+Saloum-THC is delivered as one hard macro, thc_top, of 3,902.4 x 1,115.0 um. It holds the four
+hardened tiles (thc_tile) and the ten SRAM macros, and it fits the slot between the shot decoder
+to the north and the deflection formatter to the south. Shots come in on the north edge and
+leave corrected on the south edge. The compute clock clk runs at 137.5 MHz, and the
+coefficients are written over AHB-Lite on the fabric clock hclk at 50 MHz. The port and register
+tables are in Saloum-THC interface.
 
 Views
 -----
 
+``make handoff`` builds the routed top and the tile views first, then writes every view to
+``build/handoff/``.
+
 .. list-table::
    :header-rows: 1
+   :widths: 18 30 52
 
    * - View
+     - Files
      - Contents
    * - GDS
-     - Layout of thc_top with the tiles and SRAMs merged
+     - thc_top.gds
+     - Layout under the one top cell thc_top, with the four tiles and the ten SRAMs (six
+       RM_IHPSG13_1P_256x64_c2_bm_bist, four RM_IHPSG13_1P_256x32_c2_bm_bist) merged in. It
+       has no TopMetal2
    * - LEF
-     - Abstract with pins, obstructions up to TopMetal1 and the supply straps
+     - thc_top.lef
+     - Abstract of class BLOCK. Obstructions cover Metal1 to TopMetal1 over the whole block,
+       which leaves only TopMetal2 for chip routing over it. Every signal pin carries its antenna
+       gate and diffusion areas, summed over the cells and diodes on its net. The supply
+       pins are on TopMetal1
    * - Liberty
-     - Timing model at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C)
+     - thc_top_slow.lib, thc_top_fast.lib
+     - Timing model at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C),
+       each written in its own session from the func constraints with the built clock tree
    * - Netlist
-     - Verilog netlists of thc_top, with the tiles as instances of thc_tile, and of thc_tile.
-       Both keep every cell but the fill, so the antenna diodes that the parasitics name are there
+     - thc_top.v, thc_tile.v
+     - Verilog of both levels. The top has the tiles as instances of thc_tile. Both keep every
+       cell but the fill, so the antenna diodes that the parasitics name are there
    * - SPEF
-     - Extracted parasitics of thc_top and of thc_tile
+     - thc_top_slow.spef, thc_top_fast.spef, thc_top_typ.spef and the same three of thc_tile
+     - Extracted parasitics of both levels, one file per corner
    * - SDC
-     - One file per mode, func and shift
+     - thc_top_func.sdc, thc_top_shift.sdc
+     - Constraints of the two modes, with the port budgets of the built tree written out as
+       numbers
+   * - Power
+     - power.txt
+     - The three power figures given under Power
 
-``make handoff`` writes all of them to ``build/handoff/``. The constraints there have the port
-budgets of the built tree written out as numbers.
+The slow and fast SPEF files carry the wire capacitance scaled as sign-off scales its
+extraction, by 1.12 at slow and by 0.88 at fast. The typical file is as extracted. Resistance is
+not scaled.
 
-The kit characterizes its fast SRAM models at 1.32 V and -55 C, and its fast standard cells at
-1.32 V and -40 C. The fast corner uses the two as supplied. The three power figures (full
-load, partial load and idle) come with the views.
-
-Pins
-----
-
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Pins
-     - Count
-   * - North
-     - shot_in_valid, shot_in_ready, shot_in_data[71:0], in a 150 um group near the middle
-       of the edge
-     - 74
-   * - South
-     - shot_out_valid, shot_out_data[71:0], in the last 220 um at the east end
-     - 73
-   * - West
-     - clk, rst_n, hclk, hresetn, AHB-Lite, scan_en, test_mode, scan_in[21:0],
-       scan_out[21:0]
-     - 132
-   * - East
-     - none
-     - 0
-
-The port tables and the register map are in Saloum-THC interface. The block was constrained
-with the following external delays, which the chip must meet at its side of the pins.
+The Liberty views are written one corner per session because a session with several corners
+loaded gives every view the slow corner's clock-to-output. The kit characterizes its fast SRAM
+models at 1.32 V and -55 C and its fast standard cells at 1.32 V and -40 C, and the fast corner
+uses the two as supplied. Some ports have no arc in the Liberty views, for the reasons below.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Clock
-     - External delay
-   * - shot_in_valid, shot_in_data (in), shot_in_ready (out)
-     - clk
-     - 2.9 ns
-   * - shot_out_valid, shot_out_data (out)
-     - clk
-     - 3.3 ns
-   * - ahb_* (in and out)
-     - hclk
-     - 11 ns
+     - Arcs in the Liberty views
+   * - scan_en, test_mode
+     - none, since they are held at 0 in func, from which the views are written
+   * - ahb_hreadyout, ahb_hresp
+     - none, since the slave ties them
+   * - ahb_haddr[1:0], ahb_htrans[0], ahb_hwdata[31:16]
+     - none, since the slave never reads them. These inputs have no antenna data in the LEF
+   * - rst_n
+     - recovery only, because it is released through a synchronizer
 
-Supply
+Every view is read back by ``make handoff-check``, which ``make handoff`` runs last. Each check
+ends in one CHECK line, and ``make handoff-check-bad`` runs them on broken copies, where every
+one must fail for its own reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - Check
+     - Read back
+     - Broken copy
+   * - gds
+     - One top cell thc_top, four tiles and ten SRAMs placed and with shapes, SRAMs as in the
+       kit, no TopMetal2
+     - the tile emptied
+   * - lef
+     - One macro, signal pins against the RTL port bits and directions, supply only on
+       TopMetal1, antenna data on every input that is read, no TopMetal2
+     - shot_in_valid taken out
+   * - liberty
+     - Both views, their voltage and temperature, pins against the RTL, clock pins clk and
+       hclk, every arc present
+     - hclk no longer a clock in the slow view
+   * - parasitics
+     - Each of the six SPEF files with its level's netlist in its own session: linked, every
+       signal net annotated
+     - one net taken out of each slow file
+   * - sdc
+     - Each mode read cleanly on the netlist, clocks and periods as in the sign-off limits
+     - another hclk period in func
+   * - port-timing
+     - Port figures of both Liberty views against the top's sign-off report
+     - a report without its slack section
+
+Outline and pins
+----------------
+
+The outline is 3,902.4 x 1,115.0 um (3.5:1), placed R0. All 279 signal pins sit on three edges,
+and the east edge has none. The north and south pins are on Metal2 and the west pins on Metal3,
+each pin 0.72 um deep from the edge. The LEF gives the exact positions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 40 10 32
+
+   * - Edge
+     - Pins
+     - Ports
+     - Layer
+     - Place
+   * - North
+     - 74
+     - shot_in_valid, shot_in_ready, shot_in_data[71:0]
+     - Metal2
+     - In the 150 um gap of the north macro row, inside the macro halos (about x = 1,896 to
+       2,007 um)
+   * - South
+     - 73
+     - shot_out_valid, shot_out_data[71:0]
+     - Metal2
+     - In the column east of tile 3 (about x = 3,666 to 3,897 um)
+   * - West
+     - 132
+     - clk, rst_n, hclk, hresetn (4), the AHB-Lite ports (48 in, 34 out), scan_en, test_mode,
+       scan_in[21:0], scan_out[21:0] (46)
+     - Metal3
+     - Above the tile row, from 20 um over it to 10 um under the north edge (about y = 614
+       to 1,104 um)
+   * - East
+     - 0
+     - none
+     -
+     -
+
+The supply pins are described under Power.
+
+Clocks
 ------
-
-The block has one supply, VDD and VSS. Its pins are vertical TopMetal1 straps over the whole
-block. The block uses no TopMetal2, so the chip grid connects to the straps from TopMetal2.
-Inside the block the static IR drop from these pins to any cell is held to 3% per rail (2.0% in
-the top grid and 1.0% in the tiles), on top of whatever the chip grid loses.
-
-Clocks and resets
------------------
-
-clk is 137.5 MHz and hclk 50 MHz, and the two are asynchronous. In shift mode both run at
-25 MHz.
-
-rst_n may be asserted and released at any time, and is synchronized inside. hresetn may be
-asserted at any time but must be released synchronously to a rising edge of hclk, as AHB
-requires, because the slave uses it without a synchronizer. rst_n must stay low for at least 4
-clk cycles and hresetn for at least 2 hclk cycles, with both clocks running.
-
-The two resets are independent. After rst_n alone the programmed coefficients are sent again
-without any action by the host, and the first step waits for them. After hresetn alone the
-registers return to their reset values (all coefficients 0, STEP 320, SHIFT 16), and these
-become active in the compute domain at the next step start after they arrive.
-
-Programming
------------
-
-The coefficients take effect as one set, so a partly written set is never used.
-
-1. Write A_R, A_S, C, K_R, K_S and G, then STEP and SHIFT.
-2. Write 1 to COMMIT.
-3. The set is active from the first step start after it has crossed. STATUS.COMMIT_BUSY is
-   low once the compute domain has captured it.
-
-Writes complete without wait states and are accepted at any time, rst_n low included. Writes
-after a COMMIT need a COMMIT of their own. A COMMIT while an earlier set is still crossing is
-kept, and only the latest committed set is sent after it.
-
-Scan
-----
-
-Scan is full scan, with shift at 25 MHz in the shift mode (scan_en and test_mode both high).
-The chains are on scan_in[21:0] and scan_out[21:0]:
 
 .. list-table::
    :header-rows: 1
 
-   * - Bits
-     - Chains
-   * - [4:0]
-     - top, clk
-   * - [5]
-     - top, hclk
-   * - [4t+9:4t+6]
-     - tile t, clk, for t = 0 to 3
+   * - Clock
+     - Port
+     - Period, func
+     - Period, shift
+     - Setup uncertainty
+     - Hold uncertainty
+   * - clk
+     - clk
+     - 7.272 ns (137.5 MHz)
+     - 40 ns (25 MHz)
+     - 0.2 ns
+     - 0.05 ns
+   * - hclk
+     - hclk
+     - 20 ns (50 MHz)
+     - 40 ns (25 MHz)
+     - 0.5 ns
+     - 0.05 ns
+
+clk and hclk are asynchronous in both modes, and the chip needs no phase relation between them.
+They meet only in the configuration and status crossings, where each path is held to one clk
+period (7.272 ns) and hold is not checked. The block was timed with 5% on-chip variation, early
+and late, on cells and nets.
+
+The table below gives the insertion delay of each clock as the median arrival at the block's
+registers, measured from the clock pin on the layout of top-flow-23 with tile-flow-7 by the
+project's flat timing check.
+The Liberty arcs count from the clock pins and include the block's tree. The chip's tree should
+treat each clock pin as a sink with this delay behind it, to give the chip's registers next to
+the block about the same edge as the block's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow corner
+     - Fast corner
+   * - clk
+     - 4.19 ns (registers from 4.00 to 4.50 ns)
+     - 1.86 ns (1.77 to 1.98 ns)
+   * - hclk
+     - 1.08 ns (1.00 to 1.14 ns)
+     - 0.47 ns (0.43 to 0.49 ns)
+
+Resets
+------
+
+rst_n resets the compute domain and hresetn the fabric domain. Both are active low and are
+asserted asynchronously. rst_n may be released at any time, because it passes a two-flop
+synchronizer on clk inside. hresetn must be released synchronously to a rising edge of hclk, as
+AHB requires, because the slave uses it without a synchronizer and takes a transfer in the first
+hclk cycle after it rises. rst_n must stay low for at least 4 clk cycles and hresetn for at least
+2 hclk cycles, with both clocks running.
+
+The two resets are independent and may be released in either order. Steps start only once both
+are high, since the first step waits for a configuration set that the fabric side sends. At power
+up we expect both to be asserted with the clocks running and released after their minimum
+lengths. In shift mode test_mode bypasses the rst_n synchronizer, so the reset is controlled
+from the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - rst_n alone
+     - The grid, energy, shot pipeline and active set are cleared, and shots in flight are
+       dropped. shot_in_ready stays low until the first step starts. The fabric registers keep
+       their values, and the committed set is sent again without any action by the host
+   * - hresetn alone
+     - The fabric registers and the committed set return to their reset values (all
+       coefficients 0, STEP 320, SHIFT 16), which are sent to the compute domain. It runs on and
+       activates them at the first step start after they arrive
+   * - both
+     - As rst_n alone, with the reset values sent
+
+Port budgets
+------------
+
+Every external delay counts from the clock edge as it arrives on average at the block's
+registers, not from the clock pin. An input delay is the time after that edge at which the chip
+delivers the data at the pin. An output delay is the time that the chip keeps, from the pin to
+its own register, before the next such edge. The hand-off constraints name a register clock pin
+at the mean arrival as the reference of each budget. For example, a clk arrival of 1.5 ns at the
+registers gives shot_in_data until 4.4 ns after the edge at the clk pin.
+
+Minimum delays are zero throughout, so the block meets hold at its inputs for a chip path of no
+delay, and its outputs change no earlier than its registers' edge. The block was timed with an
+sg13g2_buf_4 driving every input and 20 fF on every output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 10 23 23
+
+   * - Ports (func)
+     - Clock
+     - Input delay, max
+     - Output delay, max
+   * - shot_in_valid, shot_in_data
+     - clk
+     - 2.9 ns
+     -
+   * - shot_in_ready
+     - clk
+     -
+     - 2.9 ns
+   * - shot_out_valid, shot_out_data
+     - clk
+     -
+     - 3.3 ns
+   * - ahb_hsel, ahb_haddr, ahb_htrans, ahb_hwrite, ahb_hsize, ahb_hwdata, ahb_hready, hresetn
+     - hclk
+     - 11.0 ns
+     -
+   * - ahb_hrdata, ahb_hreadyout, ahb_hresp
+     - hclk
+     -
+     - 11.0 ns
+   * - scan_en, test_mode, scan_in[4:0], scan_in[21:6]
+     - clk
+     - 1.818 ns (a quarter period)
+     -
+   * - scan_out[4:0], scan_out[21:6]
+     - clk
+     -
+     - 1.818 ns (a quarter period)
+   * - scan_in[5], scan_out[5]
+     - hclk
+     - 5.0 ns (a quarter period)
+     - 5.0 ns (a quarter period)
+
+hresetn is timed like the bus, and its release gets recovery and removal checks against hclk.
+rst_n has no clocked budget. Its path from the pin to the registers is held to one clk period
+(7.272 ns in func, 40 ns in shift) and has no hold check. In shift mode every other port has
+10 ns of input or output delay against its own clock, hclk for the AHB-Lite ports, hresetn and
+bit 5 of the scan ports, and clk for the rest.
+
+Power
+-----
+
+The block has one supply, VDD and VSS. Its supply pins are vertical TopMetal1 straps over the
+whole block, the tiles and SRAMs included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Use
+     - Layer
+     - Straps
+   * - VDD
+     - power
+     - TopMetal1
+     - 3.0 um wide, vertical, every 50.16 um
+   * - VSS
+     - ground
+     - TopMetal1
+     - 3.0 um wide, vertical, every 50.16 um, 25.08 um from the VDD straps
+
+The block uses no TopMetal2. The chip grid connects to the straps from TopMetal2, with vias
+where its straps cross them. TopMetal2 straps over the block must keep the kit's rule TM2.bR,
+which asks for 5 um between two TopMetal2 lines where one of them is wider than 5 um and they
+run side by side for more than 50 um.
+
+Inside the block the static IR drop from the TopMetal1 pins to any cell is held to 3% per rail,
+2% in the top grid and 1% in the tiles. The drop in the chip grid comes on top of that.
+
+The three power figures cover the standard cells only, at full load, partial load and idle.
+They come from the project's own power check on the routed netlists at the typical corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Standard cells
+     - Of full load
+     - Limit
+   * - Full load (workload run)
+     - 179.1 mW
+     - 
+     - 
+   * - Idle, from reset
+     - 19.8 mW
+     - 11.1%
+     - 15%
+   * - Idle, after traffic (blanked run)
+     - 18.7 mW
+     - 10.4%
+     - 15%
+   * - Partial load, settled window
+     - 161.3 mW
+     - 90.1%
+     - 55%
+
+These are from the clean run of ``make signoff`` on top-flow-22 with tile-flow-7. The SRAMs add
+38.1 mW at full load. The partial-load figure misses its target: at the testbench's coefficients
+the heat of a quarter of the window spreads over the whole grid, so the sweep works as hard as at
+full load.
+
+Scan
+----
+
+Scan is full scan over 22 chains with their own pins on the west edge. A chain never mixes
+clock domains, and the SRAMs are not in the chains (their BIST inputs are tied inactive).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Ports
+   * - Top, 5 chains
+     - clk
+     - scan_in[4:0], scan_out[4:0]
+   * - Top, 1 chain
+     - hclk
+     - scan_in[5], scan_out[5]
+   * - Tile t (0 to 3), 4 chains
+     - clk
+     - scan_in[4t+9:4t+6], scan_out[4t+9:4t+6]
+
+The five clk chains of the top take equal shares of its clk flops in bands from north to south,
+and the hclk chain takes the fabric flops at the west end. Each tile cuts its flops into four
+equal slices from west to east, and its chains pass through the top on scan_in[21:6] and
+scan_out[21:6]. The chain lengths, as the flow stitched them in the layout of this release,
+are as follows. At 25 MHz the longest chain shifts in 32.3 us.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+   * - Top, clk, scan_in[3:0]
+     - 807 each
+   * - Top, clk, scan_in[4]
+     - 806
+   * - Top, hclk, scan_in[5]
+     - 320
+   * - Tile t, scan_in[4t+6] to scan_in[4t+8]
+     - 523 each
+   * - Tile t, scan_in[4t+9]
+     - 522
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - scan_en
+     - test_mode
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - clk 137.5 MHz, hclk 50 MHz
+   * - shift
+     - 1
+     - 1
+     - both 25 MHz
+
+scan_en is also the test enable of every clock gate and opens all of them during shift. In func
+the chip must hold scan_en and test_mode low, since the Liberty views give them no arcs.
+
+Configuration
+-------------
+
+The coefficients take effect as one set, so a partly written set is never used. Writes complete
+without wait states and are accepted at any time, with rst_n low too.
+
+1. Write A_R, A_S, C, K_R, K_S and G, then STEP and SHIFT.
+2. Write 1 to COMMIT.
+3. The set becomes active at the first step start after it has crossed to clk.
+   STATUS.COMMIT_BUSY is low once the compute domain has captured it.
+
+Writes after a COMMIT change only the fabric copy and need a COMMIT of their own. A COMMIT while
+an earlier set is still crossing is kept, and only the latest committed set is sent after it.
+STEP below 320 is stored and read back as 320.
+
+After rst_n alone nothing needs to be written again, because the compute domain asks for the
+committed set and the first step waits for it. After hresetn the reset values become active at
+the next step start after they arrive, and the host must write its set and COMMIT again. With
+all coefficients at 0 the block passes shots through uncorrected.
 
 Shots and time steps
 --------------------
 
-The input takes at most one shot every two cycles (68.75 M shots/s). Every accepted shot
-leaves with a constant latency of at most 12 clk cycles, in the order of acceptance, and
-shot_out_valid has no back pressure.
+The input takes at most one shot every two cycles (68.75 M shots/s), since shot_in_ready is
+never high in two consecutive cycles. Every accepted shot leaves 12 clk cycles later, in the
+order of acceptance, and shot_out_valid has no back pressure.
 
-The sweep of step k works on the energy binned in step k-1, and the shots of step k+1 use
-its displacement. A shot accepted in step k is corrected with the displacement written by sweep k-1, which was
-computed from the grid as it stood after sweep k-2, so a shot sees the displacement of the
-grid two sweeps back. Its own energy is swept in step k+1, and it first moves the shots of step
-k+3. At STEP = 320 (2.33 us) that is about 7 us later.
+A shot accepted in step k is corrected with the displacement written by sweep k-1, which was
+computed from the grid as it stood after sweep k-2. Its own energy enters the resist layer in
+sweep k+1 and the substrate in sweep k+2, and it first moves the shots of step k+4. At STEP =
+320 (2.33 us) that is 7.0 to 9.3 us later. The model starts cold after rst_n and corrects nothing
+until shots have heated it.
 
-The model starts cold after rst_n, and corrects nothing until shots have heated it.
+Accuracy of the Liberty views
+-----------------------------
+
+The port figures of both Liberty views were compared with the top's sign-off report. Sign-off
+reports only the worst path of each kind per mode and corner, and only the ports at the ends of
+those paths can be compared.
+
+On top-flow-22 the views read port timing optimistic against sign-off by up to 0.294 ns at slow
+(clock-to-output of scan_out[20], 7.680 ns in the view against 7.974 ns at sign-off) and by
+0.201 ns at fast (setup of shot_in_valid, -0.791 ns against -0.590 ns; clock-to-output of
+shot_out_valid, 2.191 ns against 2.306 ns). The chip team should keep at least 0.3 ns of margin
+on the block's ports, or time the block from its netlist and parasitics.
+
+Not run and not signed off
+--------------------------
+
+The block is not signed off. The tile passes sign-off. The top (top-flow-23) misses setup by
+0.357 ns on two endpoints in the state feeder of tile 3 and the clock-pin slew limit (167 ps
+against 150 ps at the typical corner) at three registers, and the partial-load power target is
+missed (90.1% against 55%). The hand-off views built so far come from top-flow-22, whose
+setup miss was 1.328 ns. The SRAMs are checked for DRC and LVS as the kit's black boxes. The power
+figures rest on the typical corner and on the SRAMs' typical model.

@@ -21,21 +21,24 @@ thc_tile,synth_cells,15946
 thc_tile,timed_endpoints,8834
 thc_tile,wire_length_um,683541
 thc_top,bench_cycles,15164
+thc_top,bench_partial_nonzero_nodes,995.1
+thc_top,bench_partial_settled_step,123
+thc_top,bench_partial_steps,134
 thc_top,bench_shot_interval_cycles,2
 thc_top,bench_shot_latency_cycles,12
 thc_top,bench_sweep_cycles,286
 thc_top,bench_window_end_ns,109933
 thc_top,bench_window_start_ns,553.1
-thc_top,cell_area_um2,587838
+thc_top,cell_area_um2,594011
 thc_top,core_area_um2,4.31143e+06
 thc_top,die_area_um2,4.35118e+06
 thc_top,excepted_endpoints,2858
 thc_top,exceptions,16
-thc_top,hold_slack_ns,-0.017875
+thc_top,hold_slack_ns,0.037017
 thc_top,max_delays_ns,47.272
 thc_top,period_ns,7.272
-thc_top,power_mw,211.669
-thc_top,setup_slack_ns,-0.013475
+thc_top,power_mw,215.353
+thc_top,setup_slack_ns,-0.356698
 thc_top,synth_cells,24002
 thc_top,timed_endpoints,23389
-thc_top,wire_length_um,2.65173e+06
+thc_top,wire_length_um,2.66324e+06

@@ -69,3 +69,82 @@ The platform underestimates Metal5 by a factor of 2.4, and the long nets between
 and the tiles run on Metal5. top-flow-23 gives the estimates the fitted capacitance of Metal2
 to Metal5 (``flow/layer_rc.tcl``, through ``LAYER_PARASITICS_FILE``) and is otherwise the same
 as top-flow-22.
+
+Results
+-------
+
+``make signoff`` ran once from a clean checkout (commit d83fd17, fast-forwarded to dbcc2ec before
+its own checks started; the later commits changed only the power check, the flat check's report
+and documents, and the stage hashes show no flow stage ran again). It took 2 hours 19 minutes
+with ``-j4`` and rebuilt tile-flow-7 byte for byte (same DEF). Its verdicts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Result
+   * - thc_tile
+     - SIGNOFF FAIL on ``record`` alone: the clone predates the commit of the tile's recorded
+       figures; the same layout gave SIGNOFF PASS with ``--record`` in the working tree
+   * - thc_top (top-flow-22)
+     - SIGNOFF FAIL: setup -1.328 ns (5 endpoints), clock-pin slew 164 ps at typical, the tile's
+       report, the record; electrical, hold, DRC, LVS, IR drop and the rest pass
+   * - Flat timing
+     - FAIL, setup -1.328 ns
+   * - Strict antenna deck
+     - did not run (the deck resolved the report path from the GDS's folder; fixed, and run by
+       hand on the same GDS: one net at ratio 223.2, one at 203.4)
+   * - Power
+     - FAIL, partial 90.1%; idle 11.1%, blanked 10.4%
+   * - Hand-off read-back
+     - FAIL on the Liberty's port timing (0.201 ns at fast); GDS, LEF, Liberty, parasitics and
+       SDC pass
+   * - Clock gating, X after reset, scan shift, TopMetal2, floorplan checks
+     - PASS
+
+top-flow-23, with the fitted layer capacitance, was signed off with ``--record`` in the working
+tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-flow-20
+     - top-flow-22
+     - top-flow-23
+   * - Setup slack, slow
+     - -0.013 ns
+     - -1.328 ns
+     - -0.357 ns
+   * - Hold slack, fast
+     - -0.018 ns
+     - +0.024 ns
+     - +0.037 ns
+   * - Electrical (slew, capacitance)
+     - 4 misses
+     - pass
+     - pass
+   * - Clock-pin slew, typical
+     - pass
+     - 164 ps
+     - 167 ps
+   * - Flat setup / hold
+     - -0.028 / -0.051 ns
+     - -1.328 / +0.024 ns
+     - -0.357 / +0.035 ns
+   * - Strict antenna deck
+     - 4 nets over 220
+     - 1 net over 220 (223.2)
+     - none over 220, 2 within
+   * - Cell area
+     - 587,838 um2
+     - 595,183 um2
+     - 594,011 um2
+
+The remaining setup misses are the same g_state[3].u_state_feeder paths at lower slew, and the
+clock slew is a leaf of u_interp stage 6 whose buffer the tree builder placed in strip F, up to
+586 um from its registers in strip T. Two runs address them and had not finished routing at
+this commit: top-flow-24 holds every net to 0.75 ns in the repair after global routing (1,170
+nets resized or buffered, and the router's violations came down slowly, 129 after 16
+iterations), and top-flow-25 adds a buffer at the centroid of each clock leaf that reaches a
+register more than 350 um from its driver (14 leaves in top-flow-23's tree).

@@ -8,7 +8,8 @@ every two cycles at 137.5 MHz. It is built on IHP SG13G2 with ten single-port SR
 
 ![Routed top level with its four tiles and ten SRAMs](runs/img/thc_top_routed.png)
 
-*Routed top, run top-flow-20: the SRAM rows in yellow, strip T between them, strip F under the state row, the four tiles along the south and the shot outputs in the east column.*
+*Routed top, run top-flow-23: the SRAM rows at the north, strip T between them, strip F under the
+state row, the four tiles along the south and the shot outputs in the east column.*
 
 The documents are in `doc/`: the specification, the interface, the floorplan, clocking and test,
 the integration notes and the design review table. Run records are in `runs/`.
@@ -17,41 +18,63 @@ the integration notes and the design review table. Run records are in `runs/`.
 
 Timing figures are from `signoff run` (extracted parasitics, 5% on-chip variation) unless the
 row says otherwise. Power figures are from the project's own check on the routed netlists at
-the typical corner.
+the typical corner, over the bench's windows. The tile's figures are from tile-flow-7, which a
+clean `make signoff` rebuilt byte for byte; the top's from top-flow-23, built with the flow settings
+of commit f2e1a68 and signed off after the clean run of `make signoff` at dbcc2ec
+(top-flow-22) showed the misses given in the run record "Top closure after top-flow-20".
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compute clock, tile, slow corner | 137.5 MHz (7.272 ns) | setup slack +0.183 ns | `tile-flow-6` |
-| Compute clock, top, slow corner | 137.5 MHz | setup slack -0.013 ns, one endpoint | `top-flow-20` |
-| Hold, fast corner | 0 ns at least | tile +0.039 ns; top -0.018 ns, one scan shift endpoint | `tile-flow-6`, `top-flow-20` |
-| Flat timing over both levels (own check) | setup and hold met | setup -0.028 ns, hold -0.051 ns | `top-flow-20` with `tile-flow-6` |
-| Skew, compute domain (own check, flat) | 0.7 ns at most | 0.527 ns at slow, 0.301 ns at fast | `top-flow-20` with `tile-flow-6` |
+| Compute clock, tile, slow corner | 137.5 MHz (7.272 ns) | setup slack +0.165 ns | `tile-flow-7` |
+| Compute clock, top, slow corner | 137.5 MHz | setup slack -0.357 ns, two endpoints | `top-flow-23` |
+| Hold, fast corner | 0 ns at least | tile +0.013 ns, top +0.037 ns | `tile-flow-7`, `top-flow-23` |
+| Flat timing over both levels (own check) | setup and hold met | setup -0.357 ns, hold +0.035 ns | `top-flow-23` with `tile-flow-7` |
+| Skew, compute domain (own check, flat) | 0.7 ns at most | 0.504 ns at slow, 0.210 ns at fast | `top-flow-23` with `tile-flow-7` |
+| Clock-pin slew, typical | 150 ps at most | tile passes; top 167 ps at three registers | `tile-flow-7`, `top-flow-23` |
 | Shot rate | one per 2.0 cycles | 2.0 | bench `workload` |
 | Shot latency | 12 cycles at most | 12 | bench, all runs |
 | Sweep length | 300 cycles at most | 286 | bench `workload` |
-| Tile utilization | 58% | 58.7% routed | `tile-flow-6` |
-| Outline | 3.5:1 | 3902.4 x 1115.0 um, 3.50:1 | `top-flow-20` |
-| Channels between tiles | 30 um at most | 29.76 um | `top-flow-20` |
-| Global-route overflow, router violations | 0 | 0 and 0 at both levels | `tile-flow-6`, `top-flow-20` |
-| Flops behind clock gates (own check) | 90% at least | 99.8% of the whole design, 99.5% at the worst level | `top-flow-20` with `tile-flow-6` |
-| Static IR drop, tile | 1% | 0.14% | `tile-flow-6` |
-| Static IR drop, top | 2% | 0.16% | `top-flow-20` |
-| DRC and LVS | clean | clean at both levels (the top with the tiles and SRAMs as black boxes) | `tile-flow-6`, `top-flow-20` |
-| Mutants caught | 85% at least | top 28 of 30, tile 30 of 30 | bench, RTL of `top-flow-20` |
-| Idle power (own check) | 15% of full load at most | 10.4% (18.5 of 178.0 mW, typical corner) | `top-flow-20` with `tile-flow-6` |
-| Partial-load power (own check) | 55% of full load at most | 58.9% (104.8 mW) | `top-flow-20` with `tile-flow-6` |
+| Tile utilization | 58% | 59.2% routed | `tile-flow-7` |
+| Outline | 3.5:1, 4,360,000 um2 at most | 3902.4 x 1115.0 um, 3.50:1 | `top-flow-23` |
+| Tile outline | 525,000 um2 at most | 880.32 x 589.68 um (519,107 um2) | `tile-flow-7` |
+| Global-route overflow, router violations | 0 | 0 and 0 at both levels | `tile-flow-7`, `top-flow-23` |
+| Flops behind clock gates (own check) | 90% at least | 99.8% of the design, 99.5% at the worst level | `top-flow-22` with `tile-flow-7` |
+| Static IR drop, tile | 1% | 0.11% | `tile-flow-7` |
+| Static IR drop, top | 2% | 0.16% | `top-flow-23` |
+| DRC, LVS, antennas | clean | clean at both levels (the top with the tiles and SRAMs as black boxes); strict antenna deck on the merged top: no net over ratio 220, two between 200 and 220 | `tile-flow-7`, `top-flow-23` |
+| Mutants caught | 85% at least | top 28 of 30, tile 30 of 30 | bench |
+| Idle power (own check) | 15% of full load at most | 11.1% from reset, 10.4% after traffic (19.8 and 18.7 of 179.1 mW) | `top-flow-22` with `tile-flow-7` |
+| Partial-load power (own check) | 55% of full load at most | 90.1% (161.3 mW, settled window) | `top-flow-22` with `tile-flow-7` |
 
-The design is not signed off. The tile gives SIGNOFF PASS (`tile-flow-6`). The top
-(`top-flow-20`) misses one setup and one hold endpoint by less than 20 ps, one SRAM input slew
-and three capture flops over their load, and the project's own flat timing and partial-load
-power checks fail. Each miss stands in `signoff/pending` with its figure and cause. Not run on
-the top: the kit's antenna deck in the stricter form that counts diodes, so nets into the tiles,
-whose abstract has no antenna data, rest on the diodes placed at every tile input.
+## Status
+
+The design is not signed off. The tile gives SIGNOFF PASS (`tile-flow-7`). The top
+(`top-flow-23`) passes every check of `signoff run` but three: two setup endpoints in the state
+feeder of tile 3 (-0.357 ns), the clock-pin slew at three registers of the interpolator
+(167 ps against 150 ps), and the stale pending row of the electrical class that it now passes.
+The project's own checks pass except flat timing (the same setup paths), partial-load power
+(90.1% against 55%) and the hand-off read-back, whose Liberty views read port timing up to
+0.294 ns optimistic against sign-off. Each miss stands in `signoff/pending` with its figure and
+cause; the causes and the runs that led to them are in the run records "Top closure after
+top-flow-20" and "Partial-load and idle power".
+
+The one `make signoff` from a clean checkout in this state (commit dbcc2ec, 2 hours 20 minutes)
+built tile-flow-7 and top-flow-22, and its failures led to top-flow-23: the flow's Metal5
+estimate was 2.4 times too low. top-flow-24 (a 0.75 ns slew limit on the repair after global
+routing) and top-flow-25 (a buffer on long clock leaves) were still routing when this state was
+committed and have no results here.
+
+## Release 1.0
+
+Release 1.0 is not cut. It needs one clean `make signoff` and `make handoff` at the release
+commit, which the top's misses above make pointless until they are closed. The hand-off views
+and their read-back already run in `make signoff` (`make handoff`, `make handoff-check`); on
+top-flow-22 every read-back passed but the Liberty's port timing.
 
 ## RTL freeze
 
 The RTL is frozen at commit ae1e5f4 ("Displacement feeder: buffer select registered next to its
-ports"). From there on CI also runs coverage.
+ports"). No RTL change was made after it.
 
 ## Tools
 
