@@ -105,8 +105,8 @@ strips and its own six scan chains are judged by `make signoff` only, which stil
 with the routed tile's views.
 
 `.ci/run` calls `make ci` with an empty HOME and needs the tools on PATH and `PDK_ROOT`. On a
-clean checkout of commit c8c853f it took 9 minutes on this machine, with the committed thread
-settings; the top's mutants set the time.
+clean checkout of commit ca5415e it took 6.5 minutes on this machine (9 minutes at c8c853f), with
+the committed thread settings; the top's mutants set the time.
 
 ## Building
 
@@ -115,7 +115,8 @@ settings; the top's mutants set the time.
 | `make tile-final` | routed tile and its GDS in `build/thc_tile/results/` |
 | `make tile-abstract` | tile LEF and Liberty at the slow, fast and typical corners, one session each |
 | `make top-place`, `make top-final` | placed and routed top with its GDS in `build/thc_top/results/` |
-| `make handoff` | hand-off views in `build/handoff/`: GDS, LEF, netlist, SPEF, Liberty at the slow and fast corners, the constraints of both modes and the power figures |
-| `make signoff` | both levels rebuilt to GDS, `signoff run` on each, then the project's own checks; it fails unless every one passes |
-| `make checks check-power check-topmetal2` | the project's own checks, each ending in one CHECK line |
-| `make checks-bad` | each own check run on a broken input, where it must fail |
+| `make handoff` | hand-off views in `build/handoff/`: GDS, LEF with antenna data, netlists, SPEF of both levels at slow, fast and typical, Liberty at the slow and fast corners, the constraints of both modes and the power figures, then `make handoff-check` reads each view back |
+| `make signoff` | the tile and its views, then both sign-off runs, the top's flow and every own check side by side (`SIGNOFF_JOBS`, default 4), each recording its outcome in `build/signoff/status/`; it fails unless every one passes, and takes about 2.5 hours |
+| `make checks check-power check-topmetal2 check-antenna-strict` | the project's own checks, each ending in one CHECK line |
+| `make correlation` | endpoint slacks of the routed top with the flow's parasitics against sign-off's capacitance scale |
+| `make checks-bad` | each own check and each hand-off read-back run on a broken input, where it must fail |
