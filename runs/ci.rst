@@ -43,6 +43,10 @@ Result
      - c8c853f
      - 9 min 1 s
      - pass
+   * - Clean checkout, committed settings
+     - ca5415e
+     - 6 min 28 s
+     - pass
 
 The top's mutants set the time. The first try failed: with the flow run at ``-j2``, ORFS ran
 its steps in parallel, so both ORFS calls now run with ``-j1``.
