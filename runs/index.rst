@@ -201,3 +201,12 @@ edges, top closure after top-flow-20, partial-load power, CI. ``signoff.csv`` ho
      - 0
      - 0
      - 594,011
+   * - top-flow-24
+     - thc_top
+     - GDS, flat timing only
+     - -0.657 (flat)
+     - -1.059 (flat)
+     - +0.016 (flat)
+     - 0
+     - 0
+     - 

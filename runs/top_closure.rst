@@ -143,8 +143,13 @@ tree:
 
 The remaining setup misses are the same g_state[3].u_state_feeder paths at lower slew, and the
 clock slew is a leaf of u_interp stage 6 whose buffer the tree builder placed in strip F, up to
-586 um from its registers in strip T. Two runs address them and had not finished routing at
-this commit: top-flow-24 holds every net to 0.75 ns in the repair after global routing (1,170
-nets resized or buffered, and the router's violations came down slowly, 129 after 16
-iterations), and top-flow-25 adds a buffer at the centroid of each clock leaf that reaches a
-register more than 350 um from its driver (14 leaves in top-flow-23's tree).
+586 um from its registers in strip T.
+
+top-flow-24 held every net to 0.75 ns of slew in the repair after global routing (1,170 nets
+resized or buffered). The router needed 30 iterations to reach 0 violations, and the result was
+worse: the flow's final setup slack -0.196 ns, flat setup -0.657 ns and flat compute-domain skew
+0.770 ns, over the 0.7 ns target. Its sign-off run was stopped and the setting taken out.
+top-flow-25 added a buffer at the centroid of each clock leaf that reaches a register more than
+350 um from its driver (14 leaves), on top of top-flow-24's setting; it was still routing at this
+commit. The leaf buffer is kept on the branch wip-clock-leaves, not on main, until a run shows it
+alone.

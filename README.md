@@ -58,11 +58,11 @@ The project's own checks pass except flat timing (the same setup paths), partial
 cause; the causes and the runs that led to them are in the run records "Top closure after
 top-flow-20" and "Partial-load and idle power".
 
-The one `make signoff` from a clean checkout in this state (commit dbcc2ec, 2 hours 20 minutes)
+The one `make signoff` from a clean checkout in this state (commit dbcc2ec, 2 hours 19 minutes)
 built tile-flow-7 and top-flow-22, and its failures led to top-flow-23: the flow's Metal5
 estimate was 2.4 times too low. top-flow-24 (a 0.75 ns slew limit on the repair after global
-routing) and top-flow-25 (a buffer on long clock leaves) were still routing when this state was
-committed and have no results here.
+routing) made setup and skew worse and was dropped. A buffer on long clock leaves, for the clock
+slew, is kept on the branch wip-clock-leaves until a run shows it alone.
 
 ## Release 1.0
 
