@@ -210,3 +210,12 @@ edges, top closure after top-flow-20, partial-load power, CI. ``signoff.csv`` ho
      - 0
      - 0
      - 
+   * - top-flow-25
+     - thc_top
+     - detailed route, stopped
+     - 
+     - 
+     - 
+     - 0
+     - 193 (router, iteration 9)
+     - 
