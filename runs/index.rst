@@ -217,5 +217,5 @@ edges, top closure after top-flow-20, partial-load power, CI. ``signoff.csv`` ho
      - 
      - 
      - 0
-     - 193 (router, iteration 9)
+     - 193 (router, iteration 13)
      - 

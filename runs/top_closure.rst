@@ -151,5 +151,6 @@ worse: the flow's final setup slack -0.196 ns, flat setup -0.657 ns and flat com
 0.770 ns, over the 0.7 ns target. Its sign-off run was stopped and the setting taken out.
 top-flow-25 added a buffer at the centroid of each clock leaf that reaches a register more than
 350 um from its driver (14 leaves), on top of top-flow-24's setting. Its detailed routing still
-had 193 violations after nine iterations, like top-flow-24's, and the run was stopped. The leaf buffer is kept on the branch wip-clock-leaves, not on main, until a run shows it
-alone.
+had 193 violations after 13 optimization iterations, like top-flow-24's, and the run was
+stopped. The leaf buffer is kept on the branch wip-clock-leaves, not on main, until a run shows
+it alone.
