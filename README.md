@@ -49,14 +49,15 @@ of commit f2e1a68 and signed off after the clean run of `make signoff` at dbcc2e
 ## Status
 
 The design is not signed off. The tile gives SIGNOFF PASS (`tile-flow-7`). The top
-(`top-flow-23`) passes every check of `signoff run` but three: two setup endpoints in the state
-feeder of tile 3 (-0.357 ns), the clock-pin slew at three registers of the interpolator
-(167 ps against 150 ps), and the stale pending row of the electrical class that it now passes.
-The project's own checks pass except flat timing (the same setup paths), partial-load power
-(90.1% against 55%) and the hand-off read-back, whose Liberty views read port timing up to
-0.294 ns optimistic against sign-off. Each miss stands in `signoff/pending` with its figure and
-cause; the causes and the runs that led to them are in the run records "Top closure after
-top-flow-20" and "Partial-load and idle power".
+(`top-flow-23`) passes every check of `signoff run` but two, both on the pending list: two setup
+endpoints in the state feeder of tile 3 (-0.357 ns) and the clock-pin slew at three registers of
+the interpolator (167 ps against 150 ps). The project's own checks on the final layouts: flat
+timing misses on the same setup paths, the strict antenna deck passes (top-flow-23), and on
+top-flow-22 in the clean run clock gating, X after reset, scan shift, TopMetal2 and both
+floorplan checks pass, partial-load power misses (90.1% against 55%) and the hand-off read-back
+misses on the Liberty views' port timing (up to 0.294 ns optimistic against sign-off). Each miss
+stands in `signoff/pending` with its figure and cause; the causes and the runs that led to them
+are in the run records "Top closure after top-flow-20" and "Partial-load and idle power".
 
 The one `make signoff` from a clean checkout in this state (commit dbcc2ec, 2 hours 19 minutes)
 built tile-flow-7 and top-flow-22, and its failures led to top-flow-23: the flow's Metal5
@@ -66,8 +67,8 @@ slew, is kept on the branch wip-clock-leaves until a run shows it alone.
 
 ## Release 1.0
 
-Release 1.0 is not cut. It needs one clean `make signoff` and `make handoff` at the release
-commit, which the top's misses above make pointless until they are closed. The hand-off views
+Release 1.0 is not cut. It needs the top's misses above closed, then one clean `make signoff`
+and `make handoff` at the release commit. The hand-off views
 and their read-back already run in `make signoff` (`make handoff`, `make handoff-check`); on
 top-flow-22 every read-back passed but the Liberty's port timing.
 
