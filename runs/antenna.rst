@@ -40,4 +40,23 @@ the gates behind the tile inputs. The top's own abstract carries the same data f
 The strict deck runs on the top's GDS in ``make signoff`` (``check-antenna-strict``), and
 ``make checks-bad`` sees it fail on a lone gate under 1,000 um2 of Metal1 (ratio 7,693).
 
-Result on the final layout: see the sign-off record of this stop.
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Nets over ratio 220
+     - Nets between 200 and 220
+   * - top-flow-20 (tile abstract without antenna data)
+     - 4 (up to 406.4)
+     - 3
+   * - top-flow-22
+     - 1 (223.2, a top net in strip T)
+     - 1 (203.4)
+   * - top-flow-23
+     - 0
+     - 2 (217.8 and 203.4)
+
+The nets at the tile inputs are gone from top-flow-22 on. The check passes on top-flow-23.
