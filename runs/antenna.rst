@@ -53,7 +53,7 @@ Results
      - 4 (up to 406.4)
      - 3
    * - top-flow-22
-     - 1 (223.2, a top net in strip T)
+     - 1 (223.2, a net of the top's own logic)
      - 1 (203.4)
    * - top-flow-23
      - 0
