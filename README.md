@@ -49,7 +49,8 @@ of commit f2e1a68 and signed off after the clean run of `make signoff` at dbcc2e
 ## Status
 
 The design is not signed off. The tile gives SIGNOFF PASS (`tile-flow-7`). The top
-(`top-flow-23`) passes every check of `signoff run` but two, both on the pending list: two setup
+(`top-flow-23`) gives SIGNOFF OPEN: 29 checks pass, DRC, LVS and the record included, and two
+are open on the pending list: two setup
 endpoints in the state feeder of tile 3 (-0.357 ns) and the clock-pin slew at three registers of
 the interpolator (167 ps against 150 ps). The project's own checks on the final layouts: flat
 timing misses on the same setup paths, the strict antenna deck passes (top-flow-23), and on
