@@ -10,10 +10,22 @@ set channel [open $::env(PLATFORM_DIR)/setRC.tcl]
 set commands [lsearch -all -inline -regexp [split [read $channel] \n] {^set_(layer|wire)_rc }]
 close $channel
 
-foreach command $commands {
-  set layer [lindex $command [expr {[lsearch $command -layer] + 1}]]
-  if {[lsearch $command -layer] >= 0 && [dict exists $fitted $layer]} {
-    lset command [expr {[lsearch $command -capacitance] + 1}] [dict get $fitted $layer]
+# A caller can set ::layer_rc_scales to a list of corners and capacitance scales (the timing ECO
+# estimates its changed nets with sign-off's).
+set scales [expr {[info exists ::layer_rc_scales] ? $::layer_rc_scales : {{} 1}}]
+foreach {corner scale} $scales {
+  foreach command $commands {
+    set layer [lindex $command [expr {[lsearch $command -layer] + 1}]]
+    if {[lsearch $command -layer] >= 0 && [dict exists $fitted $layer]} {
+      lset command [expr {[lsearch $command -capacitance] + 1}] [dict get $fitted $layer]
+    }
+    if {$corner ne {}} {
+      set index [expr {[lsearch $command -capacitance] + 1}]
+      if {$index > 0} {
+        lset command $index [expr {[lindex $command $index] * $scale}]
+      }
+      lappend command -corner $corner
+    }
+    {*}$command
   }
-  {*}$command
 }

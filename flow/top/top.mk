@@ -42,7 +42,9 @@ TOP_place_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_SDC) $(TOP_CONFIG) $(TOP
 TOP_cts_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_CONFIG) $(addprefix $(TOP_HOOKS)/,pre_cts.tcl post_cts.tcl)
 TOP_grt_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_SDC) $(TOP_CONFIG) $(addprefix $(TOP_HOOKS)/,antenna_diodes.tcl fastroute.tcl)
 TOP_route_INPUTS = $(TOP_RESULTS)/5_1_grt.odb $(TOP_SDC) $(TOP_CONFIG)
-TOP_final_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_CONFIG)
+TOP_eco_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_CONFIG) $(TOP_HOOKS)/eco.tcl \
+  $(TOP_ROOT)/flow/layer_rc.tcl $(filter %.lib,$(TILE_VIEW_FILES))
+TOP_final_INPUTS = $(TOP_RESULTS)/5_4_eco.odb $(TOP_CONFIG)
 
 $(TOP_STAMPS)/%.hash: top-force
 	@mkdir -p $(@D)
@@ -56,7 +58,8 @@ $(TOP_STAMPS)/place.hash: $(TOP_RESULTS)/2_floorplan.odb $(TILE_VIEW_FILES)
 $(TOP_STAMPS)/cts.hash: $(TOP_RESULTS)/3_place.odb
 $(TOP_STAMPS)/grt.hash: $(TOP_RESULTS)/4_cts.odb
 $(TOP_STAMPS)/route.hash: $(TOP_RESULTS)/5_1_grt.odb
-$(TOP_STAMPS)/final.hash: $(TOP_RESULTS)/5_route.odb
+$(TOP_STAMPS)/eco.hash: $(TOP_RESULTS)/5_route.odb
+$(TOP_STAMPS)/final.hash: $(TOP_RESULTS)/5_4_eco.odb
 
 # Stages
 $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.hash | $(TILE_VIEW_FILES)
@@ -88,12 +91,20 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.hash
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.hash
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# Timing ECO on the routed database, at sign-off's capacitance scale (see below)
+$(TOP_RESULTS)/5_4_eco.odb: $(TOP_STAMPS)/eco.hash
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_CAP_SCALES="slow $(TOP_SPEF_SCALE_slow) fast $(TOP_SPEF_SCALE_fast)"
+	test -s $@
+
+# The ECO's database stands in for the flow's fill step, which adds nothing on this design.
 $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final.hash
-	$(TOP_ORFS) do-finish do-gds
+	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/6_1_fill.odb
+	$(TOP_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed do-gds
 
 TOP_CORNER_SPEFS = $(addprefix $(TOP_RESULTS)/6_final_,slow.spef fast.spef typ.spef)
 
-.PHONY: top-force top-tile-views top-synth top-floorplan top-floorplan-pins top-place top-cts top-grt top-route top-final
+.PHONY: top-force top-tile-views top-synth top-floorplan top-floorplan-pins top-place top-cts top-grt top-route top-eco top-final
 top-force:
 top-tile-views: tile-abstract
 top-synth: $(TOP_RESULTS)/1_synth.odb
@@ -103,6 +114,7 @@ top-place: $(TOP_RESULTS)/3_place.odb
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
+top-eco: $(TOP_RESULTS)/5_4_eco.odb
 top-final: $(TOP_RESULTS)/6_final.gds $(TOP_CORNER_SPEFS)
 
 # Parasitics by corner

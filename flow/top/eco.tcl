@@ -1,0 +1,150 @@
+# Timing ECO on the routed top
+# The flow repairs against estimates at nominal capacitance, which read some long nets across the
+# SRAM rows as met that sign-off misses. Here timing is repaired on the extracted parasitics at
+# sign-off's capacitance scale, the signal nets are routed again along their global routes, and
+# the round is repeated until the extracted timing meets.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+set spef $::env(RESULTS_DIR)/5_4_eco.spef
+
+# Changed nets are estimated from their global routes at sign-off's scale, the rest extracted.
+set ::layer_rc_scales $::env(ECO_CAP_SCALES)
+source $::env(LAYER_PARASITICS_FILE)
+define_process_corner -ext_model_index 0 X
+
+proc read_extracted {spef} {
+  estimate_parasitics -global_routing
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach {corner scale} $::env(ECO_CAP_SCALES) {
+    exec sed "s/^\\*C_UNIT 1 PF$/*C_UNIT $scale PF/" $spef > $spef.$corner
+    read_spef -corner $corner $spef.$corner
+    file delete $spef.$corner
+  }
+  file delete $spef
+}
+
+# Clock leaf registers over the slew threshold
+proc slow_leaves {block} {
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver NULL
+    set loads {}
+    set worst 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          set worst [expr {max($worst, [get_property [get_pins [lindex $loads end 2]] slew_max])}]
+        }
+      }
+    }
+    if {$driver ne "NULL" && [string match sg13g2_buf_* [[$driver getMaster] getName]] && $worst > $::env(ECO_CLOCK_SLEW)} {
+      lappend leaves [list [$net getName] $worst $loads]
+    }
+  }
+  return $leaves
+}
+
+proc met {block} {
+  return [expr {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && [llength [slow_leaves $block]] == 0}]
+}
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+read_extracted $spef
+for {set round 1} {$round <= $::env(ECO_ROUNDS) && ![met $block]} {incr round} {
+  puts "ECO round $round"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  remove_fillers
+  global_route -start_incremental
+  # With global-route parasitics, insert_buffer legalizes the new buffer and crashes (SIGFPE in
+  # dpl::Opendp::pointOffMacro) unless the placer has been set up by a placement first.
+  detailed_placement
+
+  # A leaf net routed around an SRAM row reaches its registers with more slew than sign-off
+  # allows at the typical corner, so its registers get a buffer at their centroid.
+  foreach leaf [slow_leaves $block] {
+    lassign $leaf name worst loads
+    set x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 0}]] / [llength $loads]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]}]
+    set buffer eco${round}_clkleaf_[incr leaves($round)]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap load $loads {lindex $load 2}] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name $buffer -net_name $buffer
+    puts [format "%s: %d loads at up to %.3f ns, buffered at their centroid" $name [llength $loads] $worst]
+  }
+
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  detailed_placement
+  check_placement -verbose
+
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+      incr changed
+    }
+  }
+  puts "Cells new, resized or moved: $changed"
+  global_connect
+  global_route -end_incremental
+
+  # The router cannot read back some of its own wires at the tile and die pins, where a
+  # segment ends in a one-track jog on the same layer (DRT-1010). Every signal wire is
+  # therefore routed again along the stored guides.
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net getSigType] in {SIGNAL CLOCK} && $wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  detailed_route {*}$route_args
+  for {set repair 0} {$repair < 3 && [check_antennas]} {incr repair} {
+    repair_antennas
+    detailed_route {*}$route_args
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  read_extracted $spef
+}
+
+puts "After the ECO"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+foreach leaf [slow_leaves $block] {
+  puts [format "Clock leaf still slow: %s at %.3f ns" [lindex $leaf 0] [lindex $leaf 1]]
+}
+
+# Routing checks
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antenna.log
+if {![design_is_routed]} {
+  utl::error FLW 930 "Nets left unrouted by the ECO."
+}
+if {[file exists $::env(REPORTS_DIR)/5_4_eco_drc.rpt]} {
+  set report [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+  set violations [regexp -all -line {^violation type} [read $report]]
+  close $report
+  if {$violations} {
+    utl::error FLW 931 "The ECO's routing left $violations violations."
+  }
+}
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
