@@ -290,7 +290,7 @@ signoff-thc_top: top-final signoff-thc_tile
 	@$(SIGNOFF_VERDICT) $(SIGNOFF_OUT)/thc_top/report.json > $(SIGNOFF_STATUS)/thc_top.verdict 2>/dev/null \
 		|| echo missing > $(SIGNOFF_STATUS)/thc_top.verdict
 
-# The hand-off reads the power figures and compares its Liberty with the top's sign-off report.
+# The hand-off reads the power figures, and waits for the top's sign-off to share the machine.
 own-handoff: own-check-power signoff-thc_top
 
 $(addprefix own-,$(OWN_CHECKS)): own-%: top-final tile-abstract

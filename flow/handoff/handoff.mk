@@ -5,7 +5,7 @@
 
 HANDOFF_CHECK_DIR ?= build/handoff
 HANDOFF_TILE_VIEWS ?= build/thc_tile/results
-HANDOFF_REPORT ?= build/signoff/thc_top/report.json
+HANDOFF_PORT_TIMING_WORK ?= $(HANDOFF_CHECK_DIR)/port_timing
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 HANDOFF_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 HANDOFF_OPENROAD = openroad -no_splash -no_init -threads 2 -exit
@@ -60,26 +60,28 @@ handoff-check-sdc:
 	  flow/handoff/each.sh sdc flow/handoff/check_sdc.tcl HANDOFF_SDC \
 	  $(HANDOFF_CHECK_DIR)/thc_top_func.sdc $(HANDOFF_CHECK_DIR)/thc_top_shift.sdc
 
-# The views are written from func, so only that mode is compared.
+# The views are written from func, so only that mode is compared. Each corner times the flat
+# netlist and the Liberty view in a wrapper, in a session each.
 handoff-check-port-timing:
 	@status=0; \
 	for corner in slow fast; do \
-		python3 flow/handoff/port_timing.py --name port-timing-$$corner --cell thc_top --mode func \
-		  --liberty $(HANDOFF_CHECK_DIR)/thc_top_$$corner.lib --sdc $(HANDOFF_CHECK_DIR)/thc_top_func.sdc \
-		  --report $(HANDOFF_REPORT) || status=1; \
+		$(HANDOFF_PYTHON) flow/handoff/port_timing.py --name port-timing-$$corner --corner $$corner \
+		  --liberty $(HANDOFF_CHECK_DIR)/thc_top_$$corner.lib --netlist $(HANDOFF_CHECK_DIR)/thc_top.v \
+		  --spef $(HANDOFF_CHECK_DIR)/thc_top_$$corner.spef --sdc $(HANDOFF_CHECK_DIR)/thc_top_func.sdc \
+		  --tile-views $(HANDOFF_TILE_VIEWS) --work $(HANDOFF_PORT_TIMING_WORK) || status=1; \
 	done; \
 	exit $$status
 
 # Broken copies
 # The tile emptied in the GDS, one pin taken out of the LEF, hclk no longer a clock in the slow
-# Liberty, one net taken out of each SPEF, the func SDC with another hclk period, and a sign-off
-# report without its slack section.
+# Liberty and the arcs of shot_in_valid taken out of the fast one, one net taken out of each SPEF,
+# and the func SDC with another hclk period.
 HANDOFF_BAD = $(HANDOFF_CHECK_DIR)/bad
 HANDOFF_BAD_SOURCE ?= $(HANDOFF_CHECK_DIR)
 
 # check, then the reason that its CHECK line must give
 define handoff_expect_fail
-	@$(HANDOFF_MAKE) $(1) HANDOFF_CHECK_DIR=$(HANDOFF_BAD) HANDOFF_REPORT=$(HANDOFF_BAD)/report.json \
+	@$(HANDOFF_MAKE) $(1) HANDOFF_CHECK_DIR=$(HANDOFF_BAD) HANDOFF_PORT_TIMING_WORK=$(HANDOFF_BAD)/port_timing \
 	  > $(HANDOFF_BAD)/$(1).log 2>&1; \
 	status=$$?; grep '^CHECK ' $(HANDOFF_BAD)/$(1).log; \
 	if [ $$status -ne 0 ] && grep -q '^CHECK handoff-.* FAIL .*$(2)' $(HANDOFF_BAD)/$(1).log; then \
@@ -93,7 +95,7 @@ endef
 handoff-bad-views:
 	@mkdir -p $(HANDOFF_BAD)
 	cp $(HANDOFF_BAD_SOURCE)/thc_top.v $(HANDOFF_BAD_SOURCE)/thc_tile.v $(HANDOFF_BAD_SOURCE)/thc_top_shift.sdc \
-	  $(HANDOFF_BAD_SOURCE)/thc_top_fast.lib $(HANDOFF_BAD)/
+	  $(HANDOFF_BAD)/
 	$(HANDOFF_PYTHON) flow/handoff/break_gds.py $(HANDOFF_BAD_SOURCE)/thc_top.gds thc_tile $(HANDOFF_BAD)/thc_top.gds
 	awk '/^  PIN shot_in_valid$$/ {skip = 1} !skip {print} /^  END shot_in_valid$$/ {skip = 0}' \
 	  $(HANDOFF_BAD_SOURCE)/thc_top.lef > $(HANDOFF_BAD)/thc_top.lef
@@ -101,6 +103,10 @@ handoff-bad-views:
 	awk '/pin\("hclk"\)/ {found = 1} found && /clock : true;/ {found = 0; next} {print}' \
 	  $(HANDOFF_BAD_SOURCE)/thc_top_slow.lib > $(HANDOFF_BAD)/thc_top_slow.lib
 	! cmp -s $(HANDOFF_BAD_SOURCE)/thc_top_slow.lib $(HANDOFF_BAD)/thc_top_slow.lib
+	awk '/^    pin\("shot_in_valid"\)/ {pin = 1} pin && /^      timing\(\)/ {skip = 1} !skip {print} \
+	  skip && /^      }$$/ {skip = 0} pin && /^    }$$/ {pin = 0}' \
+	  $(HANDOFF_BAD_SOURCE)/thc_top_fast.lib > $(HANDOFF_BAD)/thc_top_fast.lib
+	test $$(grep -c 'timing()' $(HANDOFF_BAD)/thc_top_fast.lib) -lt $$(grep -c 'timing()' $(HANDOFF_BAD_SOURCE)/thc_top_fast.lib)
 	for level in thc_top thc_tile; do \
 		cp $(HANDOFF_BAD_SOURCE)/$${level}_fast.spef $(HANDOFF_BAD_SOURCE)/$${level}_typ.spef $(HANDOFF_BAD)/ || exit 1; \
 		awk '/^\*D_NET/ && !done {skip = 1} !skip {print} skip && /^\*END/ {skip = 0; done = 1}' \
@@ -111,7 +117,6 @@ handoff-bad-views:
 	sed 's/^create_clock -name hclk -period [0-9.]*/create_clock -name hclk -period 25.0000/' \
 	  $(HANDOFF_BAD_SOURCE)/thc_top_func.sdc > $(HANDOFF_BAD)/thc_top_func.sdc
 	grep -q 'hclk -period 25.0000' $(HANDOFF_BAD)/thc_top_func.sdc
-	echo '{"name": "thc_top", "top": "thc_top", "verdict": "PASS", "figures": {}, "checks": {}}' > $(HANDOFF_BAD)/report.json
 
 handoff-check-bad: handoff-bad-views
 	$(call handoff_expect_fail,handoff-check-gds,thc_tile has no shapes)
@@ -120,5 +125,5 @@ handoff-check-bad: handoff-bad-views
 	$(call handoff_expect_fail,handoff-check-parasitics,thc_top_slow.spef)
 	@grep -q '^CHECK handoff-parasitics-tile FAIL thc_tile_slow.spef' $(HANDOFF_BAD)/handoff-check-parasitics.log
 	$(call handoff_expect_fail,handoff-check-sdc,thc_top_func.sdc)
-	$(call handoff_expect_fail,handoff-check-port-timing,report has no slack section)
+	$(call handoff_expect_fail,handoff-check-port-timing,slacks not matched: shot_in_valid setup)
 	@echo "handoff-check-bad: every check fails on its broken copy"

@@ -1,22 +1,25 @@
 #!/usr/bin/env python3
-# Port timing of a hand-off Liberty view against the figures of a sign-off report
+# Port timing of a hand-off Liberty view against the flat netlist, at one corner
 #
-# Sign-off reports the worst path of each kind per mode and corner, so only the ports that those
-# paths start or end at can be compared. With the port budgets counted from the mean clock
-# arrival M at the registers, period T, uncertainty U and external delay D, the Liberty figures
-# follow from a reported slack as:
-#   input setup      T - U(setup) - D(max) - M - slack
-#   input hold       D(min) + M - U(hold) - slack
-#   clock-to-output  T + M - D(max) - U(setup) - slack
+# The view is instantiated in a wrapper whose ports carry the same names, and both the wrapper and
+# the hand-off netlist with its parasitics are timed with the hand-off SDC, each in its own session.
+# The worst setup and hold slack of every port must agree within the tolerance.
+#
+# The port delays of the SDC count from the clock arrival at a register inside the top, which the
+# wrapper does not have. The netlist session reports that arrival, late and early, and the
+# wrapper's SDC moves each delay by it, the late one for -max and the early one for -min, as the
+# timer does with a reference pin.
 
 import argparse
-import bisect
-import json
+import math
 import os
 import re
+import subprocess
 import sys
+import time
 
-CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C", "typ": "typ_1p20V_25C"}
+WRAPPER = "thc_top_model"
+SESSION_TIMEOUT = 1800
 
 
 def finish(name, verdict, reason):
@@ -24,223 +27,241 @@ def finish(name, verdict, reason):
     return 0 if verdict == "PASS" else 1
 
 
-def floats(text):
-    return [float(value) for value in re.split(r"[,\s]+", text.strip()) if value]
+def natural(text):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", text)]
 
 
-# Pins of one cell with their arcs: kind, related pin, values and the load index of a table
-def read_liberty(path, cell):
+# Pins of one cell and their directions, the supplies left out
+def liberty_pins(path, cell, supplies):
     pins = {}
     current_cell = None
     pin = None
-    arc = None
-    table = None
     with open(path) as handle:
         for line in handle:
             found = re.match(r'\s*cell\s*\(\s*"?([^")]+)"?\s*\)', line)
             if found:
                 current_cell = found.group(1)
+                pin = None
                 continue
             if current_cell != cell:
                 continue
             found = re.match(r'\s*pin\s*\(\s*"?([^")]+)"?\s*\)', line)
             if found:
                 pin = found.group(1)
-                pins[pin] = {"direction": None, "arcs": []}
-                continue
-            if pin is None:
+                if pin not in supplies:
+                    pins[pin] = None
                 continue
             found = re.match(r"\s*direction\s*:\s*(\w+)", line)
-            if found and arc is None:
-                pins[pin]["direction"] = found.group(1)
-            if re.match(r"\s*timing\s*\(\s*\)", line):
-                arc = {"type": None, "related": None, "tables": {}}
-                pins[pin]["arcs"].append(arc)
-                continue
-            if arc is None:
-                continue
-            found = re.match(r'\s*related_pin\s*:\s*"?([^";]+)"?', line)
-            if found:
-                arc["related"] = found.group(1)
-            found = re.match(r"\s*timing_type\s*:\s*(\w+)", line)
-            if found:
-                arc["type"] = found.group(1)
-            found = re.match(r"\s*(rise_constraint|fall_constraint|cell_rise|cell_fall)\s*\(", line)
-            if found:
-                table = arc["tables"].setdefault(found.group(1), {"index": None, "values": None})
-            found = re.match(r'\s*index_1\s*\(\s*"([^"]*)"', line)
-            if found and table is not None:
-                table["index"] = floats(found.group(1))
-            found = re.match(r'\s*values\s*\(\s*"([^"]*)"', line)
-            if found and table is not None:
-                table["values"] = floats(found.group(1))
-                table = None
+            if found and pin in pins and pins[pin] is None:
+                pins[pin] = found.group(1)
     return pins
 
 
-def at_load(table, load):
-    values = table["values"]
-    index = table["index"]
-    if not index or len(values) == 1:
-        return values[0]
-    position = min(max(bisect.bisect_left(index, load), 1), len(index) - 1)
-    low, high = index[position - 1], index[position]
-    fraction = (load - low) / (high - low)
-    return values[position - 1] + fraction * (values[position] - values[position - 1])
+# Wrapper module: every pin of the cell on a port of the same name
+def write_wrapper(pins, cell, path):
+    buses = {}
+    for pin, direction in pins.items():
+        found = re.match(r"(.+)\[(\d+)\]$", pin)
+        base, bit = (found.group(1), int(found.group(2))) if found else (pin, None)
+        entry = buses.setdefault(base, {"direction": direction, "bits": []})
+        if entry["direction"] != direction:
+            raise ValueError(f"bits of {base} differ in direction")
+        if bit is not None:
+            entry["bits"].append(bit)
+    lines = [f"module {WRAPPER} ({', '.join(sorted(buses, key=natural))});"]
+    for base in sorted(buses, key=natural):
+        entry = buses[base]
+        keyword = {"input": "input", "output": "output", "inout": "inout"}.get(entry["direction"])
+        if keyword is None:
+            raise ValueError(f"pin {base} has no direction")
+        width = f" [{max(entry['bits'])}:{min(entry['bits'])}]" if entry["bits"] else ""
+        lines.append(f"  {keyword}{width} {base};")
+    connections = ",\n    ".join(f".{base}({base})" for base in sorted(buses, key=natural))
+    lines += [f"  {cell} u_{cell} (\n    {connections}\n  );", "endmodule", ""]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
 
 
-# Setup, hold and clock-to-output of each port, the worse of rise and fall
-def liberty_figures(pins, load):
-    figures = {}
-    for name, pin in pins.items():
-        for arc in pin["arcs"]:
-            if arc["related"] is None:
+# The hand-off SDC for the wrapper, each reference pin replaced by its clock arrival
+def write_wrapper_sdc(source, references, path):
+    delay = re.compile(r"(set_(?:input|output)_delay) ([-0-9.]+) (.*?)-reference_pin \[get_pins \{([^}]+)\}\] (.*)$")
+    lines = []
+    unplaced = []
+    with open(source) as handle:
+        text = handle.read().replace("\\\n", " ")
+    for line in text.splitlines():
+        if re.match(r"\s*current_design\b", line):
+            continue
+        found = delay.match(line)
+        if found:
+            command, value, options, pin, targets = found.groups()
+            if pin not in references:
+                unplaced.append(f"no clock arrival for reference pin {pin}")
                 continue
-            kind = {"setup_rising": "setup", "recovery_rising": "setup", "hold_rising": "hold",
-                    "removal_rising": "hold", "rising_edge": "output"}.get(arc["type"])
-            if kind is None:
-                continue
-            keys = ("cell_rise", "cell_fall") if kind == "output" else ("rise_constraint", "fall_constraint")
-            values = [at_load(arc["tables"][key], load) for key in keys if key in arc["tables"]]
-            if values:
-                figures[(name, kind)] = (arc["related"], max(values))
-    return figures
+            late, early = references[pin]
+            bounds = [bound for bound in ("min", "max") if f"-{bound} " in options] or ["min", "max"]
+            options = re.sub(r"-(min|max) ", "", options)
+            # An input delay counts on from the arrival, an output delay back from it.
+            sign = 1 if command == "set_input_delay" else -1
+            for bound in bounds:
+                shifted = float(value) + sign * (late if bound == "max" else early)
+                lines.append(f"{command} {shifted:.4f} {options}-{bound} {targets}")
+            continue
+        if re.search(r"get_(pins|cells|nets)\b", line):
+            unplaced.append(f"no wrapper object for: {line.strip()[:120]}")
+            continue
+        lines.append(line)
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return unplaced
 
 
-# Clocks, uncertainties and port delays from a hand-off SDC with numbers
-def read_sdc(path):
-    clocks = {}
-    delays = {}
-    loads = []
+def run_session(label, environment, log):
+    started = time.monotonic()
+    command = ["sta", "-no_splash", "-no_init", "-threads", str(environment.pop("threads")), "-exit",
+               "flow/handoff/port_slacks.tcl"]
+    try:
+        with open(log, "w") as handle:
+            status = subprocess.run(command, env={**os.environ, **environment}, stdout=handle,
+                                    stderr=subprocess.STDOUT, timeout=SESSION_TIMEOUT).returncode
+    except subprocess.TimeoutExpired:
+        return f"{label} session timed out after {SESSION_TIMEOUT} s", 0.0
+    seconds = time.monotonic() - started
+    with open(log) as handle:
+        verdicts = [line.strip() for line in handle if line.startswith("port_slacks:")]
+    for line in verdicts:
+        print(line)
+    if status != 0 or not any(": PASS " in line for line in verdicts):
+        return f"{label} session ended with status {status}, see {log}", seconds
+    return None, seconds
+
+
+def read_slacks(path):
+    ports = {}
+    references = {}
     with open(path) as handle:
-        for line in handle:
-            found = re.match(r"create_clock -name (\S+) -period ([0-9.]+)", line)
-            if found:
-                clocks.setdefault(found.group(1), {})["period"] = float(found.group(2))
-            found = re.match(r"set_clock_uncertainty -(setup|hold) ([0-9.]+) (\S+)", line)
-            if found:
-                clocks.setdefault(found.group(3), {})[found.group(1)] = float(found.group(2))
-            found = re.match(r"set_(input|output)_delay ([-0-9.]+) -clock \[get_clocks \{(\S+)\}\] -(min|max) .*"
-                             r"\[get_ports \{(\S+)\}\]", line)
-            if found:
-                direction, value, clock, bound, port = found.groups()
-                delays[(port, direction, bound)] = (clock, float(value))
-            found = re.match(r"set_load -pin_load ([0-9.]+)", line)
-            if found:
-                loads.append(float(found.group(1)))
-    return clocks, delays, loads
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 4:
+                raise ValueError(f"{path}:{number}: unparsed line {line.strip()}")
+            name, kind, first, second = fields
+            if kind == "reference":
+                references[name] = (float(first), float(second))
+            else:
+                ports[name] = (kind, float(first), float(second))
+    return ports, references
 
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--corner", required=True, choices=("slow", "fast", "typ"))
     parser.add_argument("--liberty", required=True)
-    parser.add_argument("--report", required=True)
-    parser.add_argument("--sdc", required=True, help="the hand-off SDC of the mode")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--spef", required=True)
+    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--tile-views", required=True)
+    parser.add_argument("--work", required=True, help="folder for the wrapper, its SDC and the logs")
     parser.add_argument("--cell", default="thc_top")
-    parser.add_argument("--mode", default="func")
     parser.add_argument("--tolerance", type=float, default=0.1, help="ns")
+    parser.add_argument("--supplies", default="VDD VSS", help="Liberty pins that the wrapper leaves open")
+    parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--name", default="port-timing")
     arguments = parser.parse_args()
     name = arguments.name
+    corner = arguments.corner
 
-    for path in (arguments.liberty, arguments.report, arguments.sdc):
+    for path in (arguments.liberty, arguments.netlist, arguments.spef, arguments.sdc):
         if not os.path.isfile(path):
             print(f"port_timing: missing input {path}")
             return finish(name, "FAIL", f"missing input {path}")
-    found = re.search(r"_(slow|fast|typ)\.lib$", arguments.liberty)
-    if not found:
-        return finish(name, "FAIL", f"{arguments.liberty} names no corner")
-    corner = CORNERS[found.group(1)]
+    os.makedirs(arguments.work, exist_ok=True)
+    work = arguments.work
 
-    # Liberty side
-    clocks, delays, loads = read_sdc(arguments.sdc)
-    load = max(loads) if loads else 0.0
-    pins = read_liberty(arguments.liberty, arguments.cell)
+    # Flat netlist
+    netlist_slacks = os.path.join(work, f"netlist_{corner}.tsv")
+    problem, netlist_seconds = run_session("netlist", {
+        "threads": arguments.threads, "HANDOFF_SIDE": "netlist", "HANDOFF_CORNER": corner,
+        "HANDOFF_NETLIST": arguments.netlist, "HANDOFF_SPEF": arguments.spef, "HANDOFF_SDC": arguments.sdc,
+        "HANDOFF_TILE_VIEWS": arguments.tile_views, "HANDOFF_SLACKS": netlist_slacks,
+    }, os.path.join(work, f"netlist_{corner}.log"))
+    if problem:
+        return finish(name, "FAIL", problem)
+
+    # Liberty view in its wrapper
+    pins = liberty_pins(arguments.liberty, arguments.cell, arguments.supplies.split())
     if not pins:
         return finish(name, "FAIL", f"no cell {arguments.cell} in {arguments.liberty}")
-    figures = liberty_figures(pins, load)
-    print(f"port_timing: {arguments.liberty}, corner {corner}, outputs at {load * 1000:.1f} fF")
-    print(f"{'port':28} {'clock':6} {'setup':>8} {'hold':>8} {'clk-to-out':>10}")
-    for pin in sorted(pins, key=lambda text: [int(part) if part.isdigit() else part
-                                              for part in re.split(r"(\d+)", text)]):
-        row = {kind: figures.get((pin, kind)) for kind in ("setup", "hold", "output")}
-        clock = next((entry[0] for entry in row.values() if entry), "")
-        cells = [f"{row[kind][1]:8.3f}" if row[kind] else f"{'-':>8}" for kind in ("setup", "hold")]
-        output = f"{row['output'][1]:10.3f}" if row["output"] else f"{'-':>10}"
-        print(f"{pin:28} {clock:6} {cells[0]} {cells[1]} {output}")
+    wrapper = os.path.join(work, f"{WRAPPER}_{corner}.v")
+    wrapper_sdc = os.path.join(work, f"{WRAPPER}_{corner}.sdc")
+    try:
+        write_wrapper(pins, arguments.cell, wrapper)
+        netlist_ports, references = read_slacks(netlist_slacks)
+    except (OSError, ValueError) as error:
+        return finish(name, "FAIL", str(error))
+    unplaced = write_wrapper_sdc(arguments.sdc, references, wrapper_sdc)
+    if unplaced:
+        for line in unplaced:
+            print(f"port_timing: {line}")
+        return finish(name, "FAIL", f"{len(unplaced)} SDC lines can't be applied to the wrapper: {unplaced[0]}")
+    for pin, (late, early) in sorted(references.items()):
+        print(f"port_timing: reference {pin}: clock arrival late {late:.4f}, early {early:.4f} ns")
 
-    # Sign-off side
-    with open(arguments.report) as handle:
-        report = json.load(handle)
-    design = report.get("top") or report.get("name")
-    if design != arguments.cell:
-        return finish(name, "FAIL", f"report is of {design}, not {arguments.cell}")
-    slack = report.get("checks", {}).get("slack")
-    if not slack or not slack.get("items"):
-        return finish(name, "FAIL", "report has no slack section")
-    arrivals = report.get("figures", {})
+    model_slacks = os.path.join(work, f"model_{corner}.tsv")
+    problem, model_seconds = run_session("model", {
+        "threads": arguments.threads, "HANDOFF_SIDE": "model", "HANDOFF_CORNER": corner,
+        "HANDOFF_NETLIST": wrapper, "HANDOFF_LIBERTY": arguments.liberty, "HANDOFF_SDC": wrapper_sdc,
+        "HANDOFF_DESIGN": WRAPPER, "HANDOFF_SLACKS": model_slacks,
+    }, os.path.join(work, f"model_{corner}.log"))
+    if problem:
+        return finish(name, "FAIL", problem)
+    print(f"port_timing: sessions took {netlist_seconds:.0f} s (netlist) and {model_seconds:.0f} s (model)")
+    try:
+        model_ports, _ = read_slacks(model_slacks)
+    except (OSError, ValueError) as error:
+        return finish(name, "FAIL", str(error))
 
-    rows = []
+    # Port by port
     problems = []
-    for item in slack["items"]:
-        parts = item["name"].split("/")
-        if len(parts) != 3 or parts[1] != arguments.mode or parts[2] != corner:
+    for port in sorted(set(netlist_ports) ^ set(model_ports), key=natural):
+        side = "netlist" if port in netlist_ports else "model"
+        problems.append(f"{port} only in the {side}")
+    worst = {}
+    print(f"{'port':28} {'dir':6} {'setup netlist':>13} {'model':>8} {'diff':>7} {'hold netlist':>13} {'model':>8} {'diff':>7}")
+    for port in sorted(set(netlist_ports) & set(model_ports), key=natural):
+        direction, *netlist = netlist_ports[port]
+        model_direction, *model = model_ports[port]
+        if direction != model_direction:
+            problems.append(f"{port} is {direction} in the netlist and {model_direction} in the model")
             continue
-        kind = parts[0]
-        if kind not in ("setup", "hold", "output_setup"):
-            continue
-        # A missed item names its path the same way, followed by the count of missing endpoints.
-        parsed = re.match(r"([-0-9.eE+]+) ns .*?, (\S+) to (\S+?)(?:;.*)?$", item["text"])
-        if not parsed:
-            problems.append(f"unparsed item {item['name']}: {item['text']}")
-            continue
-        value, start, end = float(parsed.group(1)), parsed.group(2), parsed.group(3)
-        port = end if kind == "output_setup" else start
-        if port not in pins:
-            print(f"port_timing: {item['name']}: {start} to {end}, no port path")
-            continue
-        direction = "output" if kind == "output_setup" else "input"
-        bound = "min" if kind == "hold" else "max"
-        figure = "output" if kind == "output_setup" else kind
-        if (port, direction, bound) not in delays:
-            problems.append(f"no {direction} delay -{bound} for {port} in {arguments.sdc}")
-            continue
-        clock, delay = delays[(port, direction, bound)]
-        mean_key = f"clock_arrival_{clock}_{arguments.mode}_{corner}_ns"
-        if mean_key not in arrivals:
-            problems.append(f"report has no figure {mean_key}")
-            continue
-        mean = arrivals[mean_key]
-        period = clocks[clock]["period"]
-        if kind == "setup":
-            signoff = period - clocks[clock].get("setup", 0.0) - delay - mean - value
-        elif kind == "hold":
-            signoff = delay + mean - clocks[clock].get("hold", 0.0) - value
-        else:
-            signoff = period + mean - delay - clocks[clock].get("setup", 0.0) - value
-        liberty = figures.get((port, figure))
-        if liberty is None:
-            problems.append(f"{port} has no {figure} arc in the Liberty view")
-            continue
-        rows.append((port, figure, clock, liberty[1], signoff, value))
+        cells = []
+        for kind, flat, view in zip(("setup", "hold"), netlist, model):
+            if math.isinf(flat) and math.isinf(view):
+                cells.append(f"{'-':>13} {'-':>8} {'':>7}")
+                continue
+            if math.isinf(flat) or math.isinf(view):
+                problems.append(f"{port} {kind}: {flat} in the netlist, {view} in the model")
+                cells.append(f"{flat:13.4f} {view:8.4f} {'':>7}")
+                continue
+            difference = view - flat
+            cells.append(f"{flat:13.4f} {view:8.4f} {difference:7.4f}")
+            key = (direction, kind)
+            if key not in worst or abs(difference) > abs(worst[key][1]):
+                worst[key] = (port, difference)
+        print(f"{port:28} {direction:6} {cells[0]} {cells[1]}")
 
     if problems:
         for problem in problems:
             print(f"port_timing: {problem}")
-        return finish(name, "FAIL", "; ".join(problems[:3]))
-    if not rows:
-        return finish(name, "FAIL", f"report has no port path in {arguments.mode} at {corner}")
-
-    print(f"{'port':28} {'figure':8} {'clock':6} {'liberty':>9} {'signoff':>9} {'difference':>10} {'slack':>8}")
-    worst = 0.0
-    for port, figure, clock, liberty, signoff, value in rows:
-        difference = liberty - signoff
-        worst = max(worst, abs(difference))
-        print(f"{port:28} {figure:8} {clock:6} {liberty:9.3f} {signoff:9.3f} {difference:10.3f} {value:8.3f}")
-    if worst > arguments.tolerance:
-        return finish(name, "FAIL", f"Liberty and sign-off differ by up to {worst:.3f} ns "
-                                    f"(at most {arguments.tolerance:g})")
-    return finish(name, "PASS", f"{len(rows)} port figures within {worst:.3f} ns of sign-off at {corner}")
+        return finish(name, "FAIL", f"{len(problems)} port slacks not matched: {'; '.join(problems[:3])}")
+    if not worst:
+        return finish(name, "FAIL", f"no port has a constrained path at {corner}")
+    summary = ", ".join(f"{direction} {kind} {port} {difference:+.3f}"
+                        for (direction, kind), (port, difference) in sorted(worst.items()))
+    largest = max(abs(difference) for _, difference in worst.values())
+    if largest > arguments.tolerance:
+        return finish(name, "FAIL", f"model and netlist slacks differ by up to {largest:.3f} ns "
+                                    f"(at most {arguments.tolerance:g}) at {corner}: {summary}")
+    return finish(name, "PASS", f"model and netlist slacks within {largest:.3f} ns at {corner}: {summary}")
 
 
 if __name__ == "__main__":

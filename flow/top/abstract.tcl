@@ -22,11 +22,26 @@ read_db $results/6_final.odb
 read_spef $results/6_final_$corner.spef
 
 # Port budgets count from the built tree
-# The clock ports are driven ideally here, since the view would add the driver's delay to
-# every arc.
+# The SDC drives every input through sg13g2_buf_4, the clock ports too. OpenSTA keeps a driving
+# cell once set (set_drive 0 leaves it in place), and the view would carry that driver's delay in
+# every arc, where the integrator's timer adds its own. The clock ports are taken out of
+# set_driving_cell while the file is read.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {
+  set kept {}
+  foreach port [lindex $args end] {
+    if {[get_full_name $port] ni {clk hclk}} {
+      lappend kept $port
+    }
+  }
+  if {[llength $kept]} {
+    sdc_set_driving_cell {*}[lrange $args 0 end-1] $kept
+  }
+}
 set ::clock_tree_built 1
 read_sdc constraints/thc_top_func.sdc
-set_drive 0 [get_ports {clk hclk}]
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
 
 write_timing_model -library_name thc_top_$corner $out/thc_top_$corner.lib
