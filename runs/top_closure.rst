@@ -154,3 +154,79 @@ top-flow-25 added a buffer at the centroid of each clock leaf that reaches a reg
 had 193 violations after 13 optimization iterations, like top-flow-24's, and the run was
 stopped. The leaf buffer is kept on the branch wip-clock-leaves, not on main, until a run shows
 it alone.
+
+Timing ECO: top-flow-26
+-----------------------
+
+Both remaining misses are in wires that the estimates cannot see well. The two g_state[3] gate
+enables are driven by weak cells (sg13g2_nor2_1, sg13g2_nor4_1, sg13g2_a22oi_1) whose nets go
+around u_sram_s3, and their delay grows with the 12% of capacitance that sign-off adds at slow:
+the flow's repair, working on nominal estimates with a 0.2 ns margin, saw them as met. The clock
+leaf clknet_4_0_0_u_interp.stage6_clk runs 547 um from its buffer in strip F to four registers
+in strip T and carries 0.201 pF of wire, which gives 0.205 ns of slew at slow and 167 ps at
+typical. Neither is a placement fault that a new run would reliably avoid, so the routed
+database gets a scripted ECO stage (``flow/top/eco.tcl``, ``make top-eco``) between routing and
+the final report:
+
+- The routed design is extracted with the flow's rules, and the parasitics are read at sign-off's
+  scale for each corner (1.12 slow, 0.88 fast). Nets that the repair changes are estimated from
+  their global routes with the same scale.
+- A buffer-driven clock leaf whose registers see more than 0.17 ns at slow (about 0.14 ns at
+  typical, by the 1.23 ratio measured on these nets) gets a sg13g2_buf_8 at the centroid of its
+  loads.
+- Setup is repaired with a 0.1 ns margin and hold with 0.02 ns, and the placer legalizes the new
+  and resized cells.
+- Every signal net is routed again along its guides. Routing only the changed nets failed: the
+  router could not read back some of its own wires at the tile and die pins (DRT-1010,
+  "Unsupported non-orthogonal wire"), where a segment ends in a one-track jog on the same layer.
+- The round repeats, up to three times, until the extracted slack and the clock slew meet.
+
+The first attempt routed only the nets of changed cells and stopped on DRT-1010. The second
+repaired with the extracted parasitics alone; the repair then had no estimate for the nets it
+changed (EST-0027, wire-load fallback), upsized _32447_ where strip F had no room, and the placer
+moved it 193 um across the SRAM row, so the routed result was worse (-0.688 ns). The stage as
+committed needed one round on top-flow-23's database (31 minutes at 8 threads, most of it in
+two detailed routes, the second after the router's antenna repair):
+
+.. code-block:: none
+
+   ECO round 1
+   worst slack max -0.357
+   worst slack min 0.037
+   clknet_4_0_0_u_interp.stage6_clk: 4 loads at up to 0.205 ns, buffered at their centroid
+   [INFO RSZ-0040] Inserted 1 buffers.
+   [INFO RSZ-0051] Resized 2 instances: 2 up, 0 up match, 0 down, 0 VT
+   After the ECO
+   worst slack max 0.238
+   worst slack min 0.034
+
+.. list-table:: Cells changed against top-flow-23
+   :header-rows: 1
+
+   * - Cell
+     - Change
+   * - _32447_
+     - sg13g2_nor2_1 to sg13g2_nor2_2, moved 37 um
+   * - _32472_
+     - sg13g2_nor4_1 to sg13g2_nor4_2, moved 27 um
+   * - rebuffer17739
+     - new sg13g2_buf_2 in strip F
+   * - eco1_clkleaf_117738
+     - new sg13g2_buf_8 in strip T, driving the four u_interp stage-6 registers
+   * - ANTENNA_79 to ANTENNA_90
+     - 12 diodes from the router's antenna repair
+   * - 79 other cells
+     - moved by legalization, up to 65.9 um
+
+At full scale the layout picture of top-flow-26 cannot be told from top-flow-23's, and the README
+shows it. The flow's own checks on the result (flat timing over both levels, with the tile's
+views of tile-flow-7):
+
+.. code-block:: none
+
+   corner mode   setup_wns  setup_tns  hold_wns   hold_tns    skew  p5_p95  flops     s
+   slow   func       0.165      0.000     0.098      0.000   0.488   0.308  12404    47
+   fast   func       2.865      0.000     0.034      0.000   0.202   0.129  12404    49
+   CHECK flat_timing PASS setup 0.165 ns, hold 0.034 ns, skew 0.488 ns (p5 to p95 0.308 ns)
+
+The worst flat setup path is now inside the tile (tile-flow-7's own +0.165 ns).

@@ -9,6 +9,11 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set spef $::env(RESULTS_DIR)/5_4_eco.spef
 
+# The database is written before each extraction, since extract_parasitics drops the router's
+# patches (minimum-area fills), and every round routes all signal nets again.
+set result $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_db $result
+
 # Changed nets are estimated from their global routes at sign-off's scale, the rest extracted.
 set ::layer_rc_scales $::env(ECO_CAP_SCALES)
 source $::env(LAYER_PARASITICS_FILE)
@@ -121,6 +126,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && ![met $block]} {incr round} {
   }
   filler_placement $::env(FILL_CELLS)
   global_connect
+  orfs_write_db $result
   read_extracted $spef
 }
 
@@ -146,5 +152,3 @@ if {[file exists $::env(REPORTS_DIR)/5_4_eco_drc.rpt]} {
   }
 }
 check_placement
-
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

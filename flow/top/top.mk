@@ -92,9 +92,11 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.hash
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Timing ECO on the routed database, at sign-off's capacitance scale (see below)
+# The script writes its database before the last checks, so a failed run removes it.
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_STAMPS)/eco.hash
+	rm -f $@
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_CAP_SCALES="slow $(TOP_SPEF_SCALE_slow) fast $(TOP_SPEF_SCALE_fast)"
+	  ECO_CAP_SCALES="slow $(TOP_SPEF_SCALE_slow) fast $(TOP_SPEF_SCALE_fast)" || { rm -f $@; exit 1; }
 	test -s $@
 
 # The ECO's database stands in for the flow's fill step, which adds nothing on this design.
