@@ -34,11 +34,11 @@ thc_top,core_area_um2,4.31143e+06
 thc_top,die_area_um2,4.35118e+06
 thc_top,excepted_endpoints,2858
 thc_top,exceptions,16
-thc_top,hold_slack_ns,0.037017
+thc_top,hold_slack_ns,0.033858
 thc_top,max_delays_ns,47.272
 thc_top,period_ns,7.272
-thc_top,power_mw,215.353
-thc_top,setup_slack_ns,-0.356698
+thc_top,power_mw,215.379
+thc_top,setup_slack_ns,0.241427
 thc_top,synth_cells,24002
 thc_top,timed_endpoints,23389
-thc_top,wire_length_um,2.66324e+06
+thc_top,wire_length_um,2.66184e+06
