@@ -255,3 +255,12 @@ These were found by reasoning or by probes and have no fix yet.
 - The flow's nominal parasitics read setup up to 0.49 ns better than sign-off's at slow and
   hold up to 0.10 ns better at fast (top-flow-20, endpoint by endpoint), so a path that the
   flow closes can still miss at sign-off. The margins cover one endpoint in twenty.
+  The timing ECO after routing repairs the rest on the extracted parasitics.
+- The top's Liberty views are written by OpenSTA's write_timing_model, which keeps one delay
+  table per arc, taken from the longest path, and no on-chip variation in its setup and hold
+  tables. The views therefore read output hold optimistic, and input setup and hold somewhat
+  optimistic, against the flat netlist (figures in Saloum-THC integration notes, Accuracy of
+  the Liberty views). The chip's hold sign-off needs the netlist and its parasitics.
+- The timing ECO routes every signal net of the top again, because the router cannot read back
+  some of its own wires at the tile and die pins (DRT-1010). Each round therefore costs a full
+  detailed route.

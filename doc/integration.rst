@@ -105,8 +105,9 @@ one must fail for its own reason.
      - Each mode read cleanly on the netlist, clocks and periods as in the sign-off limits
      - another hclk period in func
    * - port-timing
-     - Port figures of both Liberty views against the top's sign-off report
-     - a report without its slack section
+     - Each port's worst setup and hold slack through the Liberty view in a wrapper against the
+       hand-off netlist with its parasitics, under the func SDC, one session per corner and side
+     - the arcs of shot_in_valid taken out of the fast view
 
 Outline and pins
 ----------------
@@ -181,8 +182,8 @@ period (7.272 ns) and hold is not checked. The block was timed with 5% on-chip v
 and late, on cells and nets.
 
 The table below gives the insertion delay of each clock as the median arrival at the block's
-registers, measured from the clock pin on the layout of top-flow-23 with tile-flow-7 by the
-project's flat timing check.
+registers, measured from the clock pin on the layout of top-flow-26 with tile-flow-7 by the
+project's flat timing check (release run).
 The Liberty arcs count from the clock pins and include the block's tree. The chip's tree should
 treat each clock pin as a sink with this delay behind it, to give the chip's registers next to
 the block about the same edge as the block's own.
@@ -194,10 +195,10 @@ the block about the same edge as the block's own.
      - Slow corner
      - Fast corner
    * - clk
-     - 4.19 ns (registers from 4.00 to 4.50 ns)
-     - 1.86 ns (1.77 to 1.98 ns)
+     - 4.19 ns (registers from 4.00 to 4.49 ns)
+     - 1.86 ns (1.77 to 1.97 ns)
    * - hclk
-     - 1.08 ns (1.00 to 1.14 ns)
+     - 1.08 ns (1.00 to 1.13 ns)
      - 0.47 ns (0.43 to 0.49 ns)
 
 Resets
@@ -338,11 +339,11 @@ They come from the project's own power check on the routed netlists at the typic
      - 
      - 
    * - Idle, from reset
-     - 19.8 mW
-     - 11.1%
+     - 19.7 mW
+     - 11.0%
      - 15%
    * - Idle, after traffic (blanked run)
-     - 18.7 mW
+     - 18.6 mW
      - 10.4%
      - 15%
    * - Partial load, settled window
@@ -350,7 +351,7 @@ They come from the project's own power check on the routed netlists at the typic
      - 90.1%
      - 55%
 
-These are from the clean run of ``make signoff`` on top-flow-22 with tile-flow-7. The SRAMs add
+These are from the release run of ``make signoff`` on top-flow-26 with tile-flow-7. The SRAMs add
 38.1 mW at full load. The partial-load figure misses its target: at the testbench's coefficients
 the heat of a quarter of the window spreads over the whole grid, so the sweep works as hard as at
 full load.
@@ -454,22 +455,54 @@ until shots have heated it.
 Accuracy of the Liberty views
 -----------------------------
 
-The port figures of both Liberty views were compared with the top's sign-off report. Sign-off
-reports only the worst path of each kind per mode and corner, and only the ports at the ends of
-those paths can be compared.
+Each view was checked by timing it in a wrapper, whose ports carry the block's pin names, under
+the block's func SDC, against the hand-off netlist with its parasitics under the same SDC. The
+netlist reads the ports as sign-off does (scan_out[20], the one port that both report at slow,
+differs by 0.015 ns). The table gives the difference of the view's slack from the netlist's on
+the release database (top-flow-26), where a positive figure means that the view is optimistic.
 
-On top-flow-22 the views read port timing optimistic against sign-off by up to 0.294 ns at slow
-(clock-to-output of scan_out[20], 7.680 ns in the view against 7.974 ns at sign-off) and by
-0.201 ns at fast (setup of shot_in_valid, -0.791 ns against -0.590 ns; clock-to-output of
-shot_out_valid, 2.191 ns against 2.306 ns). The chip team should keep at least 0.3 ns of margin
-on the block's ports, or time the block from its netlist and parasitics.
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Slow corner
+     - Fast corner
+   * - Output setup (clock-to-output)
+     - -0.006 to +0.091 ns, all 128 within 0.1 ns
+     - -0.024 to +0.031 ns, all within 0.1 ns
+   * - Output hold
+     - up to +1.881 ns (ahb_hrdata[5]), 32 of 128 over 0.1 ns
+     - up to +0.674 ns, 32 over 0.1 ns
+   * - Input setup
+     - -0.163 to +0.249 ns (scan_in[4]) at the other 125 inputs, 87 optimistic by more than
+       0.1 ns and 9 pessimistic; rst_n +3.896 ns
+     - -0.010 to +0.149 ns, 78 over 0.1 ns; rst_n +1.781 ns
+   * - Input hold
+     - +0.139 to +0.494 ns (scan_in[18]), all 125
+     - +0.051 to +0.171 ns, 90 over 0.1 ns
+
+The views come from OpenSTA's write_timing_model. It keeps one delay table per arc, taken from
+the longest path, so an output whose shortest path is much shorter reads optimistic for hold.
+Its setup and hold tables carry no on-chip variation, while the netlist sees 5% of the 4.19 ns
+clock insertion (0.21 ns at slow) against each input, so the input checks read optimistic by
+about that much. rst_n is bounded by a set_max_delay in the SDC, which the view turns into a
+recovery arc. The clock ports are written without the SDC's driving cell, since the chip's own
+clock network drives them.
+
+The views are therefore fit for floorplanning and setup at the chip level, where clock-to-output
+is within 0.1 ns, but not for hold or for input timing at sign-off. The chip team should time the
+block's ports flat from the hand-off netlist and its parasitics, or keep at least 0.5 ns of
+margin on input setup and hold and 1.9 ns on output hold when using the views. The port
+timing read-back of ``make handoff-check`` fails for these differences, and they stand in the
+pending list of the sign-off configuration.
 
 Not run and not signed off
 --------------------------
 
-The block is not signed off. The tile passes sign-off. The top (top-flow-23) misses setup by
-0.357 ns on two endpoints in the state feeder of tile 3 and the clock-pin slew limit (167 ps
-against 150 ps at the typical corner) at three registers, and the partial-load power target is
-missed (90.1% against 55%). The hand-off views built so far come from top-flow-22, whose
-setup miss was 1.328 ns. The SRAMs are checked for DRC and LVS as the kit's black boxes. The power
-figures rest on the typical corner and on the SRAMs' typical model.
+Both levels pass sign-off in the release run (tile-flow-7 and top-flow-26), but the block as a
+whole is not signed off, because two of the project's own checks miss. Partial-load power is
+90.1% of full load against 55%, and the Liberty views differ from the flat netlist at the ports
+as given under Accuracy of the Liberty views. The hand-off views come from the release run. The
+SRAMs are checked for DRC and LVS as the kit's black boxes. The power figures rest on the
+typical corner and on the SRAMs' typical model, so they are estimates. ``signoff run --release``
+was not run, because the power miss stands open.

@@ -47,6 +47,10 @@ Result
      - ca5415e
      - 6 min 28 s
      - pass
+   * - Clean checkout, committed settings, empty HOME, beside the release run
+     - 8c05041
+     - 7 min 27 s
+     - pass
 
 The top's mutants set the time. The first try failed: with the flow run at ``-j2``, ORFS ran
 its steps in parallel, so both ORFS calls now run with ``-j1``.

@@ -6,7 +6,8 @@ for hold, from the flow's own reports, except in runs whose stage names a sign-o
 they are sign-off's. Records: first synthesis and the tile count, tile placement and routing,
 top first placement, top scan, clock tree and routing, top clock skew trial, top after
 re-pipelining, first sign-off runs of both levels, flow against sign-off timing, antennas across the tile
-edges, top closure after top-flow-20, partial-load power, CI. ``signoff.csv`` holds the figures that
+edges, top closure after top-flow-20 (with the timing ECO of top-flow-26), partial-load power, CI,
+release 1.0. ``signoff.csv`` holds the figures that
 ``signoff run --record`` wrote for the layouts in the last rows.
 
 .. list-table::
@@ -219,3 +220,12 @@ edges, top closure after top-flow-20, partial-load power, CI. ``signoff.csv`` ho
      - 0
      - 193 (router, iteration 13)
      - 
+   * - top-flow-26
+     - thc_top
+     - GDS, sign-off (make signoff, clean checkout; timing ECO on top-flow-23's database)
+     - +0.241
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - 594,123

@@ -152,8 +152,8 @@ worse: the flow's final setup slack -0.196 ns, flat setup -0.657 ns and flat com
 top-flow-25 added a buffer at the centroid of each clock leaf that reaches a register more than
 350 um from its driver (14 leaves), on top of top-flow-24's setting. Its detailed routing still
 had 193 violations after 13 optimization iterations, like top-flow-24's, and the run was
-stopped. The leaf buffer is kept on the branch wip-clock-leaves, not on main, until a run shows
-it alone.
+stopped. That buffer was not taken into the flow. The timing ECO below buffers the one leaf that
+needs it, on the routed database.
 
 Timing ECO: top-flow-26
 -----------------------
@@ -230,3 +230,8 @@ views of tile-flow-7):
    CHECK flat_timing PASS setup 0.165 ns, hold 0.034 ns, skew 0.488 ns (p5 to p95 0.308 ns)
 
 The worst flat setup path is now inside the tile (tile-flow-7's own +0.165 ns).
+
+The release run rebuilt top-flow-26 from a clean checkout (run record "Release 1.0"). Its ECO
+stage gave the same figures in one round, and sign-off gave SIGNOFF PASS with 31 checks: setup
++0.241 ns, hold +0.034 ns, clock-pin slew 79 ps at typical (was 167 ps), DRC, LVS and the
+record included.
