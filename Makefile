@@ -224,6 +224,7 @@ correlation: top-final
 # Own checks
 -include checks/checks.mk
 -include checks/power.mk
+-include formal/formal.mk
 
 # Hand-off views
 # GDS and abstract of the routed top, netlists and parasitics of the top and the tile, a Liberty

@@ -17,7 +17,7 @@ TOPMETAL2_GDS ?= $(FLAT_TOP_RESULTS)/6_final.gds
 TOPMETAL2_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: checks check-flat-timing check-clock-gating check-xprop check-scan-shift
-checks: check-flat-timing check-clock-gating check-xprop check-scan-shift
+checks: check-flat-timing check-clock-gating check-xprop check-scan-shift check-feed-protocol
 
 check-flat-timing:
 	$(FLAT_ENV) sta -no_splash -exit checks/flat_timing.tcl
@@ -114,3 +114,21 @@ check-antenna-strict-bad:
 	! checks/antenna_strict.sh $(CHECKS_BAD)/antenna_strict/antenna_bad.gds antenna_bad $(CHECKS_BAD)/antenna_strict
 
 checks-bad: check-antenna-strict-bad
+
+# Tile feed protocol, which the tile proofs assume, in every testbench run
+# The bad input leaves the state feeders' first flags unconnected, so that every sweep starts
+# without one.
+.PHONY: check-feed-protocol check-feed-protocol-bad
+check-feed-protocol:
+	checks/feed_protocol.sh
+
+checks-bad: check-feed-protocol-bad
+check-feed-protocol-bad:
+	@mkdir -p $(CHECKS_BAD)/feed_protocol
+	sed 's/\.feed_in_first(feed_in_first\[t\]),/.feed_in_first(),/' rtl/thc_top.sv \
+	  > $(CHECKS_BAD)/feed_protocol/thc_top.sv
+	! cmp -s rtl/thc_top.sv $(CHECKS_BAD)/feed_protocol/thc_top.sv
+	FEED_BUILD=$(CHECKS_BAD)/feed_protocol/build checks/feed_protocol.sh \
+	  $(CHECKS_BAD)/feed_protocol/thc_top.sv > $(CHECKS_BAD)/feed_protocol/check.log 2>&1; \
+	  status=$$?; cat $(CHECKS_BAD)/feed_protocol/check.log; \
+	  [ $$status -ne 0 ] && grep -q 'breaks the protocol' $(CHECKS_BAD)/feed_protocol/check.log

@@ -1,0 +1,56 @@
+# Property proofs
+# Each proof prints PROOF NAME PASS and fails otherwise. The bad inputs run the same harness on
+# a tile with a broken line or window control, or put the halo shadow on the upper tile, where
+# the fault shows, and succeed only if the proof fails with a counterexample.
+
+PROOF_TILE_RTL = rtl/thc_pkg.sv rtl/thc_tile_control.sv rtl/thc_tile_displacement.sv \
+  rtl/thc_tile_output.sv rtl/thc_tile_update.sv rtl/thc_tile_window.sv rtl/thc_tile.sv
+PROOF_PAIR = formal/thc_feed_protocol.sv formal/thc_tile_pair_props.sv
+PROOF_BAD = build/formal/bad
+
+.PHONY: proofs proof-halo proof-count proof-window
+proofs: proof-halo proof-count proof-window
+
+proof-halo:
+	formal/prove.sh halo thc_tile_pair_props PROVE_HALO $(PROOF_TILE_RTL) $(PROOF_PAIR)
+
+proof-count:
+	formal/prove.sh count thc_tile_pair_props PROVE_COUNT $(PROOF_TILE_RTL) $(PROOF_PAIR)
+
+proof-window:
+	formal/prove.sh window thc_tile_props "" $(PROOF_TILE_RTL) formal/thc_tile_props.sv
+
+# The feed protocol at the top, which the tile proofs assume
+.PHONY: proof-top-protocol
+proof-top-protocol:
+	PROOF_TIMEOUT=$(or $(PROOF_TOP_TIMEOUT),3600) formal/prove.sh top_protocol thc_top_props "" \
+	  $(filter-out rtl/thc_clock_gate.sv,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')) \
+	  formal/thc_feed_protocol.sv formal/thc_top_props.sv
+
+# Bad inputs
+.PHONY: proofs-bad proof-halo-bad proof-count-bad proof-window-bad
+proofs-bad: proof-halo-bad proof-count-bad proof-window-bad
+checks-bad: proofs-bad
+
+proof-halo-bad:
+	PROOF_EXPECT=fail formal/prove.sh halo_bad thc_tile_pair_props "PROVE_HALO SHADOW_UPPER" \
+	  $(PROOF_TILE_RTL) $(PROOF_PAIR)
+
+# A line that loses the first flag, so that the count never restarts
+proof-count-bad:
+	@mkdir -p $(PROOF_BAD)
+	sed 's/line_first <= {line_first\[WINDOW-2:1\], input_start};/line_first <= {line_first[WINDOW-2:1], 1'"'"'b0};/' \
+	  rtl/thc_tile_control.sv > $(PROOF_BAD)/thc_tile_control.sv
+	! cmp -s rtl/thc_tile_control.sv $(PROOF_BAD)/thc_tile_control.sv
+	PROOF_EXPECT=fail formal/prove.sh count_bad thc_tile_pair_props PROVE_COUNT \
+	  $(subst rtl/thc_tile_control.sv,$(PROOF_BAD)/thc_tile_control.sv,$(PROOF_TILE_RTL)) $(PROOF_PAIR)
+
+# A window strobe that ignores the live flag, so that a zero window's stale operands are read
+proof-window-bad:
+	@mkdir -p $(PROOF_BAD)/window
+	sed 's/assign window_load = centre_valid & centre_live;/assign window_load = centre_valid;/' \
+	  rtl/thc_tile_control.sv > $(PROOF_BAD)/window/thc_tile_control.sv
+	! cmp -s rtl/thc_tile_control.sv $(PROOF_BAD)/window/thc_tile_control.sv
+	PROOF_EXPECT=fail formal/prove.sh window_bad thc_tile_props "" \
+	  $(subst rtl/thc_tile_control.sv,$(PROOF_BAD)/window/thc_tile_control.sv,$(PROOF_TILE_RTL)) \
+	  formal/thc_tile_props.sv
