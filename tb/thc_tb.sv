@@ -1637,6 +1637,40 @@ module thc_tb;
     if (offset >= 1) begin
       fail("bench: no first shot was taken in one of the last eight cycles of a step");
     end
+    lone_deposits();
+  endtask
+
+  // Lone deposits on one node, with steps in which no shot at all is taken. A shot two steps
+  // after another, with an empty step between, goes to the bank that the earlier one filled.
+  // That bank was cleared at its step start while the earlier shot is still the last deposit
+  // the unit made, so the word must read as empty. The pattern does this in both banks.
+  task automatic lone_deposits();
+    bit pattern [8];
+    int row;
+    int column;
+    pattern = '{1, 0, 1, 1, 0, 1, 0, 0};
+    row = 12;
+    column = 17;
+    source_off();
+    apply_set(make_set(0, 0, 0, 4095, 4095, 4095, STEP_MIN, 0));
+    wait_cold(10);
+    apply_set(make_set(0, 0, 2048, 0, 0, 4095, STEP_MIN, 0));
+    wait_steps(1);
+    foreach (pattern[n]) begin
+      wait_cycle(tracks[0].last_start + 20);
+      if (pattern[n]) begin
+        send_shot(make_shot(column * 32768, row * 32768, 100, 80, 1), cycle);
+      end
+      wait_steps(1);
+    end
+
+    // Probes with no dose around the node
+    for (int n = 0; n < 24; n++) begin
+      send_shot(make_shot(near_node(column + int'($urandom_range(2)) - 1, 12000),
+                          near_node(row + int'($urandom_range(2)) - 1, 12000), 100, 100, 0), cycle + 24 * n);
+    end
+    wait_steps(3);
+    check_status();
   endtask
 
   // Cool the grid to zero with high decay, then deposit again over the old hot spot
@@ -1994,6 +2028,18 @@ module thc_tb;
       wait_cycle(next_start() + phases[n]);
       #($urandom_range(999) * 0.007);
       compute_reset(4 + n % 3);
+      wait_running();
+      wait_steps(5);
+    end
+    check_status();
+
+    // rst_n in each cycle from 282 to 286 after a step start, around the last displacement
+    // write of the sweep (SWEEP reads 286). Nothing of that write may outlive the reset: the
+    // sweeps after it must run their full length, and a shot taken in the first cycle of a
+    // step must still read the buffer just made active.
+    for (int phase = 282; phase <= 286; phase++) begin
+      wait_cycle(next_start() + phase);
+      compute_reset(4);
       wait_running();
       wait_steps(5);
     end
