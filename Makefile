@@ -156,9 +156,13 @@ top-check-floorplan-pins: top-floorplan-pins
 CI_OUT := build/ci
 CI_JOBS ?= 6
 
-.PHONY: ci ci-signoff ci-signoff-top ci-signoff-tile ci-flow ci-early ci-tile-early ci-top-early
+.PHONY: ci ci-signoff ci-signoff-top ci-signoff-tile ci-flow ci-early ci-tile-early ci-top-early ci-proofs
 ci:
-	$(MAKE) --no-print-directory -j3 ci-signoff-top ci-signoff-tile ci-flow
+	$(MAKE) --no-print-directory -j4 ci-signoff-top ci-signoff-tile ci-flow ci-proofs
+
+# The mutant proofs with their bad inputs, and the feed protocol that they assume
+ci-proofs:
+	$(MAKE) --no-print-directory proofs proofs-bad check-feed-protocol
 
 ci-signoff: ci-signoff-top ci-signoff-tile
 
@@ -274,7 +278,8 @@ checks-bad: handoff-check-bad
 SIGNOFF_OUT := build/signoff
 SIGNOFF_STATUS := $(SIGNOFF_OUT)/status
 OWN_CHECKS = check-flat-timing check-clock-gating check-xprop check-scan-shift check-topmetal2 \
-  check-antenna-strict check-power top-check-floorplan tile-check-floorplan handoff
+  check-antenna-strict check-power top-check-floorplan tile-check-floorplan handoff proofs \
+  check-feed-protocol
 SIGNOFF_VERDICT = python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])'
 
 .PHONY: signoff signoff-thc_tile signoff-thc_top $(addprefix own-,$(OWN_CHECKS))

@@ -5,7 +5,8 @@ The plan of Saloum-THC (the specification with its floorplan and clocking) was r
 any design work by reviewers who had no part in it. They worked concrete cases through it, from
 ordinary traffic to limits, errors and mode changes, recomputed its budgets, and reported only
 faults that they could show with a failing case. The plan was then fixed, and the table below
-keeps the result. Cases 11 to 16 were found later by reading the plan.
+keeps the result. Cases 11 to 16 were found later by reading the plan, and cases 17 to 23 by the mutation
+analysis and the power work.
 
 Every case names the testbench run or flow run that covers it. The testbench runs are workload,
 idle, partial, step320, ahb, resets, edges, gaps, cold, decay, residue and crossing, and the
@@ -175,9 +176,12 @@ first top placement (utilization by strip and global-route overflow) and the flo
        from 8c + 9 to 8c + 16, and halo_dn_in of tile 3 is tied to zero, so both registers and
        their zero flags load the values they already hold. The same fault in tiles 0 to 2 loads
        row 0 of column c + 1 of the band below and does show.
-     - Not proved. A probe on a copy of the RTL counted every extra load in all twelve
-       testbench runs: in tile 3 each reloaded the value held, in tiles 0 to 2 most differed.
-       Testbench run workload covers the fault in tiles 0 to 2
+     - Proof halo: on tiles 2 and 3 under the tile feed protocol, a shadow of the halo input
+       registers loaded by the faulty strobe equals them in every cycle, so the faulty design
+       passes through the design's states. With the shadow on tile 2 the proof fails, as the
+       fault there shows. The protocol holds in all twelve testbench runs (feed protocol
+       check) but is not proved for the whole top. Testbench run workload covers the fault in
+       tiles 0 to 2
    * - 18
      - The window count of tile 2 loses its reset (mutant u_tile2.u_control.window_index never
        reset), so a compute reset in mid-sweep leaves it at a stale value. It survived the
@@ -188,8 +192,11 @@ first top placement (utilization by strip and global-route overflow) and the flo
        position 8, one edge before any valid node reaches the window, and the edges decoded
        from the stale count steer only windows of invalid nodes, which load neither the
        arithmetic nor the output registers.
-     - Not proved. The same probe found no valid node at window position 8 or 9 without a
-       restart since reset, in any tile or run. Testbench runs resets and crossing reset the
+     - Proofs count and window: under the same protocol no valid node stands at positions 9
+       and 10, or at 8 without the first flag, between a compute reset and the restart of the
+       count, and the arithmetic reads the window registers only in the cycle after a node
+       formed them. The stale count therefore steers only windows that nothing reads. The
+       protocol is checked as for case 17. Testbench runs resets and crossing reset the
        compute domain at points spread over the sweep
    * - 19
      - The partial-load power window covered the first 36 steps, while residues of the weak
@@ -212,6 +219,46 @@ first top placement (utilization by strip and global-route overflow) and the flo
      - None found within the loads' definitions. The skip was not built. The miss stands in the
        pending list.
      - Power check, runs partial and blanked
+   * - 21
+     - A compute reset a few cycles before the sweep's last displacement write would leave the
+       displacement feeder's pair flag set if the flag lost its reset (mutant
+       u_disp_feeder.pair_valid never reset, which survived the testbench). With a reset in
+       cycle 284 of a step the next sweep fires its last write at once and ends two cycles
+       early, and a shot taken in the first cycle of a step reads a stale capture.
+     - none
+     - No fix needed, because the flag is reset. The testbench now asserts rst_n once in each
+       cycle from 282 to 286 after a step start, with five steps of traffic after each.
+     - Testbench run resets
+   * - 22
+     - A valid flag of deposit bank 0 set without a valid add (mutant add_valid stuck at 1 in
+       bank_set, which survived the testbench) sets the last deposited word valid again right
+       after the bank is cleared. A shot two steps after another, with an empty step between,
+       then adds stale energy.
+     - none
+     - No fix needed. The testbench now deposits on one node in steps 1, 0, 1, 1, 0, 1, 0, 0
+       (0 for a step without any shot), which uses both banks, and probes around the node.
+     - Testbench run cold
+   * - 23
+     - Six mutants of the control draw survive the testbench and, by the reasons below, change
+       no port for any legal input. At the top, write_last of state feeder 0 raised on every
+       write: its one reader, the sequencer's finish, also waits for the displacement feeder's
+       last write, which comes two cycles after the state feeder's. The AND inside
+       window_nonzero of tile 2 stuck at 0: every window then goes through the arithmetic, and
+       a zero window computes exactly the zero result that the design forces. In the tile,
+       ~input_first stuck at 1 in halo_dn_load: it adds a load only for a first node that
+       finds line_row at 6. line_row never reset: it is read only with input_valid, and after
+       a reset the first valid node is a first node, which restarts it. The first line gate
+       held open: the extra loads write zeros over zeros or the value that the flush has
+       already put there. The flag gate's enable inverted: the flags stay at their reset
+       value, so every gate opens with the line shift and every window is computed, as for
+       window_nonzero.
+     - none
+     - No fix needed.
+     - Proofs dn_first and row under the tile feed protocol (no first node finds line_row at
+       6, and no valid node other than a first one reaches the pin register between a compute
+       reset and the next first node). A tile started exactly 7 idle cycles after a sweep does
+       show the halo_dn_load fault, which the protocol rules out. The other four are argued
+       only, neither proved nor tested
 
 Budgets that held
 -----------------
@@ -238,8 +285,11 @@ These were found by reasoning or by probes and have no fix yet.
   arrives. It has not been simulated.
 - A tile's clock pins arrive at slightly different times after routing, so the halo path from
   tile 1 to tile 2 is the worst hold path in flat timing. Only the flat check sees it.
-- Mutants that survive the testbench are listed in the pending list of the sign-off
-  configuration with their names.
+- The proofs for cases 17 and 18 assume the tile feed protocol at tiles 2 and 3 (whole
+  columns in consecutive cycles from a first node, at least 12 idle cycles between sweeps, the
+  same flags at every tile). The feed protocol check finds no break in the twelve testbench
+  runs, but the property is not proved for the whole top: PDR on the top with both clocks was
+  stopped undecided. Four of the six mutants of case 23 are argued only.
 - Partial-load power does not follow the load. Rounding half up keeps an isolated value below
   2048 / k_R from ever decaying, and at the testbench's weak decay (k_R = 30, k_S = 20) the
   heat of a quarter of the window spreads over the whole grid: the settled partial window has

@@ -1,15 +1,16 @@
 # Property proofs
 # Each proof prints PROOF NAME PASS and fails otherwise. The bad inputs run the same harness on
-# a tile with a broken line or window control, or put the halo shadow on the upper tile, where
-# the fault shows, and succeed only if the proof fails with a counterexample.
+# a tile with a broken control, put the halo shadow on the upper tile, where the fault shows, or
+# let sweeps follow each other too closely, and succeed only if the proof fails with a
+# counterexample.
 
 PROOF_TILE_RTL = rtl/thc_pkg.sv rtl/thc_tile_control.sv rtl/thc_tile_displacement.sv \
   rtl/thc_tile_output.sv rtl/thc_tile_update.sv rtl/thc_tile_window.sv rtl/thc_tile.sv
 PROOF_PAIR = formal/thc_feed_protocol.sv formal/thc_tile_pair_props.sv
 PROOF_BAD = build/formal/bad
 
-.PHONY: proofs proof-halo proof-count proof-window
-proofs: proof-halo proof-count proof-window
+.PHONY: proofs proof-halo proof-count proof-window proof-row proof-dn-first
+proofs: proof-halo proof-count proof-window proof-row proof-dn-first
 
 proof-halo:
 	formal/prove.sh halo thc_tile_pair_props PROVE_HALO $(PROOF_TILE_RTL) $(PROOF_PAIR)
@@ -20,6 +21,12 @@ proof-count:
 proof-window:
 	formal/prove.sh window thc_tile_props "" $(PROOF_TILE_RTL) formal/thc_tile_props.sv
 
+proof-row:
+	formal/prove.sh row thc_tile_pair_props PROVE_ROW $(PROOF_TILE_RTL) $(PROOF_PAIR)
+
+proof-dn-first:
+	formal/prove.sh dn_first thc_tile_pair_props PROVE_DN_FIRST $(PROOF_TILE_RTL) $(PROOF_PAIR)
+
 # The feed protocol at the top, which the tile proofs assume
 .PHONY: proof-top-protocol
 proof-top-protocol:
@@ -28,8 +35,8 @@ proof-top-protocol:
 	  formal/thc_feed_protocol.sv formal/thc_top_props.sv
 
 # Bad inputs
-.PHONY: proofs-bad proof-halo-bad proof-count-bad proof-window-bad
-proofs-bad: proof-halo-bad proof-count-bad proof-window-bad
+.PHONY: proofs-bad proof-halo-bad proof-count-bad proof-window-bad proof-row-bad proof-dn-first-bad
+proofs-bad: proof-halo-bad proof-count-bad proof-window-bad proof-row-bad proof-dn-first-bad
 checks-bad: proofs-bad
 
 proof-halo-bad:
@@ -54,3 +61,17 @@ proof-window-bad:
 	PROOF_EXPECT=fail formal/prove.sh window_bad thc_tile_props "" \
 	  $(subst rtl/thc_tile_control.sv,$(PROOF_BAD)/window/thc_tile_control.sv,$(PROOF_TILE_RTL)) \
 	  formal/thc_tile_props.sv
+
+# A pin register that never takes the first flag
+proof-row-bad:
+	@mkdir -p $(PROOF_BAD)/row
+	sed 's/input_first <= feed_in_first;/input_first <= 1'"'"'b0;/' \
+	  rtl/thc_tile_control.sv > $(PROOF_BAD)/row/thc_tile_control.sv
+	! cmp -s rtl/thc_tile_control.sv $(PROOF_BAD)/row/thc_tile_control.sv
+	PROOF_EXPECT=fail formal/prove.sh row_bad thc_tile_pair_props PROVE_ROW \
+	  $(subst rtl/thc_tile_control.sv,$(PROOF_BAD)/row/thc_tile_control.sv,$(PROOF_TILE_RTL)) $(PROOF_PAIR)
+
+# Sweeps one idle cycle apart, which the protocol does not allow
+proof-dn-first-bad:
+	PROOF_EXPECT=fail formal/prove.sh dn_first_bad thc_tile_pair_props "PROVE_DN_FIRST FEED_QUIET=1" \
+	  $(PROOF_TILE_RTL) $(PROOF_PAIR)

@@ -20,8 +20,10 @@
 // reaches position 8 and restarts them at 0. We prove that in that time no valid node stands
 // at positions 9 and 10, and one at position 8 only with the first flag, whose restart sets
 // the next count in that cycle. The count reaches nothing else than the halo and gain
-// strobes, which need a valid node at position 8 or 9, and the window's edges, which reach the
-// arithmetic only through the window of a live node (thc_tile_props).
+// strobes, which need a valid node at position 8 or 9, and the window's edges. Edges taken
+// before the restart steer only windows of invalid nodes, which can change the window registers
+// and the live flag of an invalid centre. The arithmetic reads the window only in the cycle
+// after a valid node formed it (thc_tile_props), so no output differs.
 module thc_tile_pair_props
   import thc_pkg::*;
 (
@@ -48,7 +50,11 @@ module thc_tile_pair_props
   // Feed protocol
   logic feed_ok;
 
-  thc_feed_protocol u_protocol (
+  thc_feed_protocol #(
+`ifdef FEED_QUIET
+    .QUIET(`FEED_QUIET)
+`endif
+  ) u_protocol (
     .clk(clk),
     .rst_n(rst_n),
     .valid(feed_in_valid),
@@ -225,6 +231,33 @@ module thc_tile_pair_props
             {`SHADOW.u_window.above_r, `SHADOW.u_window.above_s,
              `SHADOW.u_window.below_r, `SHADOW.u_window.below_s,
              `SHADOW.u_window.above_zero, `SHADOW.u_window.below_zero});
+  end
+`endif
+
+`ifdef PROVE_ROW
+  // Row count without its reset: set once a first node has stood in the pin register since the
+  // last compute reset. Until then the count is read by no valid node, and the first node
+  // restarts it.
+  logic row_restarted;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_restarted <= 1'b0;
+    end else if (u_upper.u_control.input_valid & u_upper.u_control.input_first) begin
+      row_restarted <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    assert (row_restarted | u_upper.u_control.input_first | ~u_upper.u_control.input_valid);
+  end
+`endif
+
+`ifdef PROVE_DN_FIRST
+  // ~input_first held at 1 in halo_dn_load adds a load only for a first node with row count 6
+  always_comb begin
+    assert (~(u_upper.u_control.input_valid & u_upper.u_control.input_first)
+            | (u_upper.u_control.line_row != 3'd6));
   end
 `endif
 

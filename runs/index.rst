@@ -7,7 +7,7 @@ they are sign-off's. Records: first synthesis and the tile count, tile placement
 top first placement, top scan, clock tree and routing, top clock skew trial, top after
 re-pipelining, first sign-off runs of both levels, flow against sign-off timing, antennas across the tile
 edges, top closure after top-flow-20 (with the timing ECO of top-flow-26), partial-load power, CI,
-release 1.0. ``signoff.csv`` holds the figures that
+release 1.0, mutant proofs and new tests. ``signoff.csv`` holds the figures that
 ``signoff run --record`` wrote for the layouts in the last rows.
 
 .. list-table::

@@ -64,7 +64,15 @@ off:
   constraint tables. The integration notes give the figures, and hold at the chip level needs
   the netlist and its parasitics.
 
-Both misses stand in `signoff/pending` with their figures and causes. The top met timing only
+Both misses stand in `signoff/pending` with their figures and causes.
+
+The two mutants of the top that survive the testbench are proved to change no output, on two
+neighbouring tiles under the tile feed protocol of the specification (`make proofs`, run record
+"Mutant proofs and new tests"). That protocol is not proved for the whole top: PDR left it
+undecided, and it is checked instead in all twelve testbench runs (`make
+check-feed-protocol`). Of the control draw's survivors, two now fall to new tests, two more are
+proved the same way, and four are argued in the design review table (case 23) but neither
+proved nor tested. The top met timing only
 after a scripted ECO stage on the routed database (`make top-eco`, `flow/top/eco.tcl`), which
 repairs on the extracted parasitics at sign-off's scale and buffers one clock leaf that was
 routed around an SRAM row; the run record "Top closure after top-flow-20" gives the cause and
@@ -92,16 +100,17 @@ ports"). No RTL change was made after it.
 
 The project needs the tools installed on the build machine: `signoff` (the project's sign-off
 command; only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with OpenROAD and
-Yosys (read_slang), Verilator, Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`) and
-the IHP SG13G2 PDK in `$PDK_ROOT`. The build writes to `build/`, which may be a link to a cache
-folder.
+Yosys (read_slang), Verilator, Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`),
+SymbiYosys (`sby`) with `yosys-abc`, and the IHP SG13G2 PDK in `$PDK_ROOT`. The build writes to
+`build/`, which may be a link to a cache folder.
 
 ## Test command
 
     make ci
 
 It runs the `signoff` checks beside the flow: lock, design, bench, mutants and coverage on the
-top, and lock, design, bench and coverage on the tile. The flow takes the tile, the main
+top, and lock, design, bench and coverage on the tile. The mutant proofs run with their bad
+inputs, as does the feed protocol check. The flow takes the tile, the main
 partition, through global placement, where its scan chains are stitched, and legalizes that
 database without the resize and repair of a full placement. The legal database gets the
 placement check (unconstrained endpoints, constraints that match nothing, illegal placement,
@@ -131,4 +140,7 @@ shared, with the committed thread settings. The top's mutants set the time.
 | `make signoff` | the tile and its views, then both sign-off runs, the top's flow and every own check side by side (`SIGNOFF_JOBS`, default 4), each recording its outcome in `build/signoff/status/`; it fails unless every one passes, and takes about three hours |
 | `make checks check-power check-topmetal2 check-antenna-strict` | the project's own checks, each ending in one CHECK line |
 | `make correlation` | endpoint slacks of the routed top with the flow's parasitics against sign-off's capacitance scale |
-| `make checks-bad` | each own check and each hand-off read-back run on a broken input, where it must fail |
+| `make checks-bad` | each own check, each proof and each hand-off read-back run on a broken input, where it must fail |
+| `make proofs` | property proofs that settle the surviving mutants, on two tiles under the tile feed protocol (SymbiYosys, PDR), each ending in one PROOF line |
+| `make check-feed-protocol` | the tile feed protocol and the tiles' lockstep, monitored in all twelve testbench runs |
+| `make proof-top-protocol` | the same protocol as a proof on the whole top; left undecided by PDR (up to an hour) |
