@@ -51,6 +51,10 @@ Result
      - 8c05041
      - 7 min 27 s
      - pass
+   * - Clean checkout, committed settings, empty HOME, with the proofs and the feed protocol check
+     - b5ca2a5
+     - 6 min 56 s
+     - pass
 
 The top's mutants set the time. The first try failed: with the flow run at ``-j2``, ORFS ran
 its steps in parallel, so both ORFS calls now run with ``-j1``.

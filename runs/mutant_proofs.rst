@@ -82,3 +82,33 @@ twelve runs rises from 1,872 to 1,985 us.
 
 Of the other six (case 23), two are proved as above, and four change no port for any legal input
 by the reasons given there, which are neither proved nor tested.
+
+Sign-off's function checks
+--------------------------
+
+``signoff run --only function`` at dd0e623 (the new testbench), on the release layouts
+(tile-flow-7, top-flow-26):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - thc_top
+     - thc_tile
+   * - bench
+     - PASS, 16 of 16
+     - PASS, 15 of 15
+   * - gatesim
+     - PASS, 24 of 24
+     - PASS, 24 of 24
+   * - coverage
+     - PASS (lines 99.1%, branches 98.7%)
+     - PASS
+   * - mutants, main draw
+     - 28 of 30 (survivors 27 and 31: cases 17 and 18, proved)
+     - 30 of 30
+   * - mutants, control draw
+     - 18 of 20, was 16 (survivors 93 and 106: case 23, argued)
+     - 16 of 20 (survivors 95 and 102: proved; 101 and 104: argued)
+
+The recorded figures (runs/signoff.csv) did not change.

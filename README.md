@@ -20,7 +20,9 @@ Timing figures are from `signoff run` (extracted parasitics, 5% on-chip variatio
 row says otherwise. Power figures are from the project's own check on the routed netlists at
 the typical corner, over the bench's windows. Every figure comes from the release run: one
 `make signoff` from a clean checkout (run record "Release 1.0"), which built tile-flow-7 and
-top-flow-26 (top-flow-23's flow with the timing ECO stage).
+top-flow-26 (top-flow-23's flow with the timing ECO stage). The mutant counts come from the
+function checks after two tests were added to the testbench (run record "Mutant proofs and new
+tests").
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -41,7 +43,7 @@ top-flow-26 (top-flow-23's flow with the timing ECO stage).
 | Static IR drop, tile | 1% | 0.11% | `tile-flow-7` |
 | Static IR drop, top | 2% | 0.16% | `top-flow-26` |
 | DRC, LVS, antennas | clean | clean at both levels (the top with the tiles and SRAMs as black boxes); strict antenna deck on the merged top: no gate over ratio 220, six between 200 and 220 (up to 219.6) | `tile-flow-7`, `top-flow-26` |
-| Mutants caught | 85% at least | top 28 of 30, tile 30 of 30 | bench |
+| Mutants caught | 85% at least | top 28 of 30 and 18 of 20 in control logic, tile 30 of 30 and 16 of 20; the top's two survivors and two of the tile's are proved to change no output (`make proofs`) | `signoff run --only function` at dd0e623 |
 | Idle power (own check) | 15% of full load at most | 11.0% from reset, 10.4% after traffic (19.7 and 18.6 of 179.1 mW) | `top-flow-26` with `tile-flow-7` |
 | Partial-load power (own check) | 55% of full load at most | 90.1% (161.3 mW, settled window) | `top-flow-26` with `tile-flow-7` |
 
@@ -86,8 +88,11 @@ ran, and it also wrote the hand-off views (`make handoff`, run by `make signoff`
 record "Release 1.0" says how the run went and what it gave. The views, in `build/handoff/`, are the top's GDS with the tiles and
 SRAMs merged, its LEF, Liberty at the slow and fast corners, the netlists and SPEF of both
 levels, the SDC of both modes and the power figures. `make signoff` rebuilds them from the
-committed files in about three hours. The commits after 8c05041 change only this README, the
-run records, the documents and the wording of `signoff/pending`.
+committed files in about three hours. The commits after 8c05041 add two testbench tests, the
+mutant proofs (`formal/`), the feed protocol check and their targets in make and CI, and change
+this README, the run records, the documents and the wording of `signoff/pending`. The RTL, the
+constraints and the flow are unchanged, so the release's layouts and views stand, and `make
+signoff` now runs the proofs and the feed protocol check among its own checks.
 
 `signoff run --release` was not run, because the partial-load power miss stands open.
 
