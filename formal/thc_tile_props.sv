@@ -41,37 +41,10 @@ module thc_tile_props
   logic [TEMP_BITS-1:0] halo_dn_out_s;
 
   thc_tile dut (
-    .clk(clk),
-    .rst_n(rst_n),
+    .*,
     .scan_en(1'b0),
     .test_mode(1'b0),
-    .scan_in('0),
-    .scan_out(scan_out),
-    .cfg_a_r(cfg_a_r),
-    .cfg_a_s(cfg_a_s),
-    .cfg_c(cfg_c),
-    .cfg_k_r(cfg_k_r),
-    .cfg_k_s(cfg_k_s),
-    .cfg_g(cfg_g),
-    .feed_in_valid(feed_in_valid),
-    .feed_in_first(feed_in_first),
-    .feed_in_r(feed_in_r),
-    .feed_in_s(feed_in_s),
-    .feed_in_energy(feed_in_energy),
-    .feed_out_valid(feed_out_valid),
-    .feed_out_r(feed_out_r),
-    .feed_out_s(feed_out_s),
-    .feed_out_dx(feed_out_dx),
-    .feed_out_dy(feed_out_dy),
-    .feed_out_changed(feed_out_changed),
-    .halo_up_in_r(halo_up_in_r),
-    .halo_up_in_s(halo_up_in_s),
-    .halo_up_out_r(halo_up_out_r),
-    .halo_up_out_s(halo_up_out_s),
-    .halo_dn_in_r(halo_dn_in_r),
-    .halo_dn_in_s(halo_dn_in_s),
-    .halo_dn_out_r(halo_dn_out_r),
-    .halo_dn_out_s(halo_dn_out_s)
+    .scan_in('0)
   );
 
   // The window gate's enable in the cycle before

@@ -28,29 +28,10 @@ module thc_top_props (
   logic [21:0] scan_out;
 
   thc_top dut (
-    .clk(clk),
-    .rst_n(rst_n),
-    .hclk(hclk),
-    .hresetn(hresetn),
-    .shot_in_valid(shot_in_valid),
-    .shot_in_ready(shot_in_ready),
-    .shot_in_data(shot_in_data),
-    .shot_out_valid(shot_out_valid),
-    .shot_out_data(shot_out_data),
-    .ahb_hsel(ahb_hsel),
-    .ahb_haddr(ahb_haddr),
-    .ahb_htrans(ahb_htrans),
-    .ahb_hwrite(ahb_hwrite),
-    .ahb_hsize(ahb_hsize),
-    .ahb_hwdata(ahb_hwdata),
-    .ahb_hready(ahb_hready),
-    .ahb_hrdata(ahb_hrdata),
-    .ahb_hreadyout(ahb_hreadyout),
-    .ahb_hresp(ahb_hresp),
+    .*,
     .scan_en(1'b0),
     .test_mode(1'b0),
-    .scan_in('0),
-    .scan_out(scan_out)
+    .scan_in('0)
   );
 
   logic feed_ok;
