@@ -289,7 +289,7 @@ These were found by reasoning or by probes and have no fix yet.
   columns in consecutive cycles from a first node, at least 12 idle cycles between sweeps, the
   same flags at every tile). The feed protocol check finds no break in the twelve testbench
   runs, but the property is not proved for the whole top: PDR on the top with both clocks was
-  stopped undecided. Four of the six mutants of case 23 are argued only.
+  still undecided after 45 minutes. Four of the six mutants of case 23 are argued only.
 - Partial-load power does not follow the load. Rounding half up keeps an isolated value below
   2048 / k_R from ever decaying, and at the testbench's weak decay (k_R = 30, k_S = 20) the
   heat of a quarter of the window spreads over the whole grid: the settled partial window has

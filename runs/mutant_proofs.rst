@@ -60,11 +60,12 @@ Feed protocol
 -------------
 
 The protocol and the tiles' lockstep are not proved for the whole top. PDR on the top with both
-clocks (``make proof-top-protocol``, whole RTL, SRAM data free) was stopped undecided at its
-time limit twice (see below). The step timer sets how long a sweep may run, and PDR does not find
-that arithmetic invariant. Cutting the AHB side off at its registers made it fail at once,
-because a free step register can program a step shorter than a sweep, which the register's
-clamp to 320 prevents.
+clocks (``make proof-top-protocol``, whole RTL, SRAM data free) was still undecided when its
+45-minute limit stopped it, at frame 73. The protocol rests on the step timer, a step of 320
+cycles at least against a sweep of 286, and that relation between two counters is hard for PDR
+to find. Cutting the AHB side off at its registers made the proof fail at once, because a free
+step register can program a step shorter than a sweep, which the register's clamp to 320
+prevents.
 
 The protocol is therefore checked in simulation: ``make check-feed-protocol`` binds a monitor to
 the four tiles' feed flags and runs the twelve testbench runs. No run breaks it, and 611 sweeps
