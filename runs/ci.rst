@@ -55,6 +55,10 @@ Result
      - b5ca2a5
      - 6 min 56 s
      - pass
+   * - Clean checkout, committed settings, empty HOME, beside a full make signoff
+     - d9441ed
+     - 6 min 36 s
+     - pass
 
 The top's mutants set the time. The first try failed: with the flow run at ``-j2``, ORFS ran
 its steps in parallel, so both ORFS calls now run with ``-j1``.

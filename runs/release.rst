@@ -78,6 +78,42 @@ broken copy, the new port-timing comparison included (2 minutes 19 seconds). ``.
 on a clean checkout of 8c05041 in 7 minutes 27 seconds, with an empty HOME, while the release run
 shared the machine.
 
+Second run with the proofs
+--------------------------
+
+After the mutant proofs and two new testbench tests (run record "Mutant proofs and new tests"),
+``make signoff`` ran again from a clean checkout with ``build/`` a fresh link. It started at
+c82226f at 04:28 and was fast-forwarded to 821a896, which only connects the formal harnesses to
+the design by name, before its own checks started. The RTL, constraints and flow are those of
+the release, and the tile's ``6_final.odb`` and views and the top's ``5_route.odb`` and
+``6_final.odb`` came out byte-identical to the release's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Result
+   * - thc_tile
+     - SIGNOFF PASS, 29 checks passed, mutants 30 of 30 and 16 of 20 in control logic
+   * - thc_top
+     - SIGNOFF PASS, 31 checks passed: setup +0.241 ns, hold +0.034 ns, DRC, LVS and record
+       passing, mutants 28 of 30 and 18 of 20 in control logic
+   * - Proofs (halo, count, window, row, dn_first) and feed protocol check
+     - PASS
+   * - Flat timing, strict antenna deck, clock gating, X after reset, scan shift, TopMetal2,
+       floorplan checks of both levels
+     - PASS
+   * - Power
+     - FAIL on partial load, with the release's figures: idle 11.0%, blanked 10.4%, partial
+       90.1% (limit 55%)
+   * - Hand-off views and read-back
+     - FAIL on the Liberty views' port timing alone, with the release's figures (output hold
+       up to 1.881 ns, input hold 0.494 ns, rst_n 3.896 ns apart at slow); every other
+       read-back passes
+
+``make signoff`` took 2 hours 36 minutes with ``SIGNOFF_JOBS=4`` (04:28 to 07:04). ``.ci/run``
+passed on a clean checkout of d9441ed in 6 minutes 36 seconds beside it.
+
 Not run
 -------
 

@@ -50,10 +50,12 @@ tests").
 ## Status
 
 Both levels give SIGNOFF PASS in the release run: the tile (`tile-flow-7`) with 29 checks
-and the top (`top-flow-26`) with 31, DRC, LVS and the record included. The project's own checks
-pass on the same layouts (flat timing, strict antenna deck, clock gating, X after reset, scan
-shift, TopMetal2 and both floorplan checks) except two, so the design as a whole is not signed
-off:
+and the top (`top-flow-26`) with 31, DRC, LVS and the record included. A second `make signoff`
+at 821a896, with the new testbench tests and the proofs among the own checks, rebuilt the same
+layouts byte for byte and gave the same verdicts (run record "Release 1.0"). The project's own
+checks pass on these layouts (flat timing, strict antenna deck, clock gating, X after reset,
+scan shift, TopMetal2, both floorplan checks, the proofs and the feed protocol check) except
+two, so the design as a whole is not signed off:
 
 - Partial-load power is 90.1% of full load against 55%. At the testbench's weak decay the
   heat of a quarter of the window spreads over the whole grid, and the sweep costs about as
@@ -131,8 +133,8 @@ strips and its own six scan chains are judged by `make signoff` only, which stil
 with the routed tile's views.
 
 `.ci/run` calls `make ci` with an empty HOME and needs the tools on PATH and `PDK_ROOT`. On a
-clean checkout of commit 8c05041 it took 7.5 minutes on this machine, which the release run
-shared, with the committed thread settings. The top's mutants set the time.
+clean checkout of commit d9441ed it took 6.6 minutes on this machine, beside a full `make
+signoff`, with the committed thread settings. The top's mutants set the time.
 
 ## Building
 
