@@ -372,3 +372,74 @@ only zeros. A skipped sweep leaves
 the feeders and tiles unclocked. The shot path stages are clocked only for a valid shot. With
 the beam blanked and the grid cold or steady, only the step timer, the synchronizers and the
 clock trunk up to the gates remain active.
+
+Operating point
+---------------
+
+The power figures of this specification hold at one configuration set, the operating point. The
+testbench's other runs use other sets, chosen to exercise the arithmetic; the set of its
+workload, idle, blanked and partial runs, a_R = 900, a_S = 700, c = 600, k_R = 30, k_S = 20,
+shift 17, is the high-diffusion set, which diffuses about thirty times faster than the plate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - a_R
+     - a_S
+     - c
+     - k_R
+     - k_S
+     - g
+     - step
+     - shift
+   * - 30
+     - 30
+     - 120
+     - 0
+     - 120
+     - 4095
+     - 320
+     - 18
+
+Material. The plate is fused silica. Its thermal conductivity is taken as 1.38 W/(m K), its
+density as 2,200 kg/m^3 and its specific heat as 740 J/(kg K): typical room-temperature values
+for synthetic fused silica from manufacturers' data sheets and handbooks, which quote the
+specific heat between about 700 and 770 J/(kg K). The diffusivity is then alpha = 1.38 /
+(2200 x 740) = 0.848 mm^2/s, within about 5%.
+
+Diffusion. With the explicit five-point update a coefficient is a fraction 4096 a of a step's
+exchange, with a = alpha dt / dx^2. The step is dt = 320 x 7.272 ns = 2.327 us and the node
+pitch dx = 16.384 um, so a = 0.848e-6 x 2.327e-6 / (16.384e-6)^2 = 0.00735 and 4096 a = 30.1:
+a_R = a_S = 30. Both layers are fused silica. The resist and the absorber film above them are
+well under a micrometre thick and carry no lateral heat that counts at this pitch.
+
+Layers. The update moves c (S - R) into R and c (R - S) into S, which conserves heat only when
+both layers hold the same heat per kelvin, so the two layers have the same depth h. R stands
+for the top h of the plate and S for the next h. h is taken as 8.192 um, half the node pitch,
+as the depth in which a 50 kV beam leaves most of its energy in fused silica (the electron range
+there is about 20 um, and the energy is deposited mostly in its first half). Heat crosses
+between the layer centres, h apart: c = 4096 alpha dt / h^2 = 4 x 30.1 = 120.
+
+Losses. Below S the plate is taken to stay at the reference temperature from one layer depth
+under the centre of S, so S loses k_S = 4096 alpha dt / h^2 = 120. The top surface faces vacuum.
+Radiation (emissivity 0.9 at 300 K, about 6 W/(m^2 K)) gives 4096 x 6 dt / (2200 x 740 x h) =
+0.004. Heat also leaves the grid as the window moves on. At the workload's mean shot area
+(0.15 um^2) and one shot every two cycles the beam covers 10.5 mm^2/s, so the 524 um window
+moves on at about 20 mm/s and v dt / 524 um = 8.9e-5 of its heat leaves per step, 0.36 in
+register units. Both terms round to zero: k_R = 0, and k_S keeps its 120.
+
+Shift. The shift is the smallest at which no node saturates in the testbench's full-load
+workload at this set, which gives the highest temperatures that the range allows and so the
+least favourable case for power. At shift 17 a node reaches 65535 in the workload's step 15; at
+shift 18 the hottest value over the run is 59,195 (``make operating-point``).
+
+g keeps the value of the high-diffusion set. It scales the displacement only and does not
+change the sweep's work.
+
+Uncertain assumptions, from the most to the least uncertain: the layer depth h, on which c and
+k_S depend as 1 / h^2; the sink under S, which makes k_S an upper bound, since the plate below
+warms up; the window's speed, which depends on the pattern's density and shot size and could
+make k_R a few LSBs; the material figures, within about 5%. The step, the pitch and the
+clock are exact. ``make operating-point`` runs the partial load of the testbench at this set
+and with each uncertain coefficient halved and doubled, and reports the share of nodes that
+change per sweep in the settled partial window.

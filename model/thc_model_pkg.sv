@@ -123,6 +123,7 @@ package thc_model_pkg;
     thc_set_t active;
     longint steps;
     bit changed;
+    int changed_nodes;
     bit binned;
 
     function new();
@@ -142,6 +143,7 @@ package thc_model_pkg;
       active = RESET_SET;
       steps = 0;
       changed = 0;
+      changed_nodes = 0;
       binned = 0;
     endfunction
 
@@ -169,6 +171,7 @@ package thc_model_pkg;
       dx_active = dx_next;
       dy_active = dy_next;
       changed = 0;
+      changed_nodes = 0;
       foreach (r[i, j]) begin
         sum_r = r_at(i - 1, j) + r_at(i + 1, j) + r_at(i, j - 1) + r_at(i, j + 1);
         sum_s = s_at(i - 1, j) + s_at(i + 1, j) + s_at(i, j - 1) + s_at(i, j + 1);
@@ -178,6 +181,7 @@ package thc_model_pkg;
         dy_next[i][j] = displacement(set.g, s_at(i + 1, j), s_at(i - 1, j));
         if (r_new[i][j] != r[i][j] || s_new[i][j] != s[i][j]) begin
           changed = 1;
+          changed_nodes++;
         end
       end
       r = r_new;
@@ -237,6 +241,21 @@ package thc_model_pkg;
       return result;
     endfunction
 
+    // Hottest value of either layer, for the saturation bound of the operating point
+    function int hottest();
+      int value;
+      value = 0;
+      foreach (r[i, j]) begin
+        if (int'(r[i][j]) > value) begin
+          value = int'(r[i][j]);
+        end
+        if (int'(s[i][j]) > value) begin
+          value = int'(s[i][j]);
+        end
+      end
+      return value;
+    endfunction
+
     function bit cold();
       foreach (r[i, j]) begin
         if (r[i][j] != 0 || s[i][j] != 0) begin
@@ -259,6 +278,7 @@ package thc_model_pkg;
       twin.active = active;
       twin.steps = steps;
       twin.changed = changed;
+      twin.changed_nodes = changed_nodes;
       twin.binned = binned;
       return twin;
     endfunction

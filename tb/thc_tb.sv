@@ -19,6 +19,14 @@ module thc_tb;
   localparam int TRAFFIC_STEPS = 10;
   localparam int BLANKED_WINDOW = 12;
 
+  // Operating point of the specification (section "Operating point")
+  localparam int OPERATING_A_R = 30;
+  localparam int OPERATING_A_S = 30;
+  localparam int OPERATING_C = 120;
+  localparam int OPERATING_K_R = 0;
+  localparam int OPERATING_K_S = 120;
+  localparam int OPERATING_SHIFT = 18;
+
   // Clocks
   real clk_period = 7.272;
   logic clk = 1'b0;
@@ -781,6 +789,59 @@ module thc_tb;
     return set;
   endfunction
 
+  // Coefficient sets of the power runs
+  // The workload, idle, blanked and partial runs take the high-diffusion set, which every run
+  // has used from the start, unless +power_set=operating selects the operating point of the
+  // specification (section "Operating point"). +set_a_r=, +set_a_s=, +set_c=, +set_k_r=,
+  // +set_k_s= and +set_shift= replace one field of the selected set, for the sensitivity study
+  // of the operating point.
+  string power_set = "high_diffusion";
+
+  function automatic thc_set_t power_run_set();
+    thc_set_t set;
+    int value;
+    if (power_set == "operating") begin
+      set = make_set(OPERATING_A_R, OPERATING_A_S, OPERATING_C, OPERATING_K_R, OPERATING_K_S, 4095, 320, OPERATING_SHIFT);
+    end else begin
+      set = make_set(900, 700, 600, 30, 20, 4095, 320, 17);
+    end
+    if ($value$plusargs("set_a_r=%d", value)) begin
+      set.a_r = 12'(value);
+    end
+    if ($value$plusargs("set_a_s=%d", value)) begin
+      set.a_s = 12'(value);
+    end
+    if ($value$plusargs("set_c=%d", value)) begin
+      set.c = 12'(value);
+    end
+    if ($value$plusargs("set_k_r=%d", value)) begin
+      set.k_r = 12'(value);
+    end
+    if ($value$plusargs("set_k_s=%d", value)) begin
+      set.k_s = 12'(value);
+    end
+    if ($value$plusargs("set_shift=%d", value)) begin
+      set.shift = 5'(value);
+    end
+    return set;
+  endfunction
+
+  // Trace of the reference model after every step, for the power runs and the operating point
+  initial begin
+    longint traced;
+    traced = -1;
+    if ($test$plusargs("trace_nodes")) begin
+      forever begin
+        @(negedge clk);
+        if (running && tracks.size() > 0 && tracks[0].step_count != traced) begin
+          traced = tracks[0].step_count;
+          $display("info: model step %0d nonzero %0d changed %0d hottest %0d", traced - 1,
+                   tracks[0].nonzero_nodes(), tracks[0].model.changed_nodes, tracks[0].model.hottest());
+        end
+      end
+    end
+  end
+
   function automatic longint next_start();
     return (running && tracks.size() > 0) ? tracks[0].next_start : cycle;
   endfunction
@@ -1070,8 +1131,14 @@ module thc_tb;
   task automatic run_workload();
     thc_set_t first_set;
     thc_set_t second_set;
-    first_set = make_set(900, 700, 600, 30, 20, 4095, 320, 17);
-    second_set = make_set(700, 900, 1200, 60, 40, 3000, 320, 16);
+    first_set = power_run_set();
+    // At the operating point the set is committed again, so that the commit runs as it does
+    // in the high-diffusion workload.
+    if (power_set == "operating") begin
+      second_set = first_set;
+    end else begin
+      second_set = make_set(700, 900, 1200, 60, 40, 3000, 320, 16);
+    end
     hot_spots_on_band_edges();
     source.hot_percent = 50;
     source.edge_percent = 5;
@@ -1101,7 +1168,7 @@ module thc_tb;
   // Beam blanked and grid cold
   task automatic run_idle();
     int sweep;
-    start_run(make_set(900, 700, 600, 30, 20, 4095, 320, 17));
+    start_run(power_run_set());
     print_window("start");
     repeat (6) begin
       wait_steps(6);
@@ -1130,7 +1197,7 @@ module thc_tb;
     source.h_hi = 1500;
     source.d_lo = 16;
     source.d_hi = 255;
-    start_run(make_set(900, 700, 600, 30, 20, 4095, 320, 17));
+    start_run(power_run_set());
     source.rate = 100;
     source.fresh = 1;
     source.gap_min = 2;
@@ -1177,7 +1244,7 @@ module thc_tb;
     source.h_hi = 1500;
     source.d_lo = 16;
     source.d_hi = 255;
-    start_run(make_set(900, 700, 600, 30, 20, 4095, 320, 17));
+    start_run(power_run_set());
     source_full(1);
     wait_steps(TRAFFIC_STEPS);
     source_off();
@@ -2179,6 +2246,10 @@ module thc_tb;
     void'($value$plusargs("settle_limit=%d", settle_limit));
     void'($value$plusargs("partial_window=%d", partial_window));
     void'($value$plusargs("steady_limit=%d", steady_limit));
+    void'($value$plusargs("power_set=%s", power_set));
+    if (power_set != "high_diffusion" && power_set != "operating") begin
+      fail($sformatf("unknown power set %s", power_set));
+    end
     void'($urandom(seed));
     foreach (last8_hits[n]) begin
       last8_hits[n] = 0;
@@ -2189,7 +2260,7 @@ module thc_tb;
     end else if (test_name == "blanked") begin
       watchdog_ns = 1.0e5 + 4.0e3 * (TRAFFIC_STEPS + steady_limit + BLANKED_WINDOW);
     end
-    $display("info: test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period);
+    $display("info: test %s, seed %0d, clk period %0.3f ns, power set %s", test_name, seed, clk_period, power_set);
     case (test_name)
       "workload": run_workload();
       "idle": run_idle();
