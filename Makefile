@@ -156,9 +156,14 @@ top-check-floorplan-pins: top-floorplan-pins
 CI_OUT := build/ci
 CI_JOBS ?= 6
 
-.PHONY: ci ci-signoff ci-signoff-top ci-signoff-tile ci-flow ci-early ci-tile-early ci-top-early ci-proofs
+.PHONY: ci ci-signoff ci-signoff-top ci-signoff-tile ci-flow ci-early ci-tile-early ci-top-early ci-proofs ci-model
 ci:
-	$(MAKE) --no-print-directory -j4 ci-signoff-top ci-signoff-tile ci-flow ci-proofs
+	$(MAKE) --no-print-directory -j4 ci-signoff-top ci-signoff-tile ci-flow ci-proofs ci-model
+
+# The operating point's saturation bound and sensitivity, and its bad input
+ci-model:
+	$(MAKE) --no-print-directory operating-point
+	$(MAKE) --no-print-directory operating-point-bad
 
 # The mutant proofs with their bad inputs, and the feed protocol that they assume
 ci-proofs:
@@ -230,6 +235,30 @@ correlation: top-final
 -include checks/power.mk
 -include formal/formal.mk
 
+# Operating point of the specification (section "Operating point")
+# The saturation bound of its shift, and the share of nodes that change per sweep in the settled
+# partial window at the point and with each uncertain coefficient halved and doubled, from the
+# reference model in RTL runs of the testbench. Once the power check has judged the final
+# netlists, its summary adds the partial ratio estimated for each variant and for a band skip.
+OPERATING_POINT_SUMMARY = $(wildcard $(POWER_BUILD)/final/summary.log)
+
+.PHONY: operating-point
+operating-point: $(POWER_BUILD)/rtl/sim/obj/power_tb
+	model/operating_point.sh $< build/operating_point $(OPERATING_POINT_SUMMARY)
+
+# Bad input: with no coupling to the substrate layer the resist layer keeps all its heat, shift 18
+# saturates, and the check must fail.
+.PHONY: operating-point-bad
+operating-point-bad: $(POWER_BUILD)/rtl/sim/obj/power_tb
+	@if OPERATING_POINT_EXTRA=+set_c=0 model/operating_point.sh $< build/operating_point_bad > build/operating_point_bad.log 2>&1; then \
+		echo "CHECK operating-point-bad FAIL: the check passed with c = 0, see build/operating_point_bad.log"; exit 1; \
+	elif grep -q 'shift 18 is not the smallest shift without saturation' build/operating_point_bad.log; then \
+		tail -1 build/operating_point_bad.log; echo "CHECK operating-point-bad PASS: the check fails on its bad input"; \
+	else \
+		echo "CHECK operating-point-bad FAIL: the check failed for another reason, see build/operating_point_bad.log"; exit 1; \
+	fi
+checks-bad: operating-point-bad
+
 # Hand-off views
 # GDS and abstract of the routed top, netlists and parasitics of the top and the tile, a Liberty
 # view of the top for each of the slow and fast corners (one session each), the constraints of
@@ -260,6 +289,7 @@ handoff: top-final tile-abstract
 	done
 	-$(MAKE) --no-print-directory check-power > $(HANDOFF_DIR)/power.txt 2>&1
 	grep -q '^partial / workload: ' $(HANDOFF_DIR)/power.txt
+	grep -q '^hd_partial / hd_workload: ' $(HANDOFF_DIR)/power.txt
 	@ls -l $(HANDOFF_DIR)
 	$(MAKE) --no-print-directory handoff-check
 
@@ -274,12 +304,15 @@ checks-bad: handoff-check-bad
 # outcome to build/signoff/status and never stops the make, so that with -j the parts run side by
 # side and all of them run even when one fails. The target then fails unless both levels give
 # SIGNOFF PASS and every own check passes. The tile and its views are built first, alone, so that
-# no two makes ever run in the tile's folder. 'make signoff' takes about three hours.
+# no two makes ever run in the tile's folder. The power check's simulations are the longest part
+# after the top's flow, so they start first once the top's final database exists, each in a job
+# of its own (SIGNOFF_POWER_JOBS) beside the sign-off runs. The end lists the SHA-256 of the
+# final databases, layouts and hand-off views in build/signoff/sha256.txt.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_STATUS := $(SIGNOFF_OUT)/status
 OWN_CHECKS = check-flat-timing check-clock-gating check-xprop check-scan-shift check-topmetal2 \
   check-antenna-strict check-power top-check-floorplan tile-check-floorplan handoff proofs \
-  check-feed-protocol
+  check-feed-protocol operating-point
 SIGNOFF_VERDICT = python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])'
 
 .PHONY: signoff signoff-thc_tile signoff-thc_top $(addprefix own-,$(OWN_CHECKS))
@@ -297,17 +330,30 @@ signoff-thc_top: top-final signoff-thc_tile
 		|| echo missing > $(SIGNOFF_STATUS)/thc_top.verdict
 
 # The hand-off reads the power figures, and waits for the top's sign-off to share the machine.
+# The operating point's estimates read the power check's summary.
 own-handoff: own-check-power signoff-thc_top
+own-operating-point: own-check-power
 
-$(addprefix own-,$(OWN_CHECKS)): own-%: top-final tile-abstract
+SIGNOFF_JOBS ?= 3
+SIGNOFF_POWER_JOBS ?= 6
+
+$(addprefix own-,$(filter-out check-power,$(OWN_CHECKS))): own-%: top-final tile-abstract
 	@mkdir -p $(SIGNOFF_STATUS)
 	@if $(MAKE) --no-print-directory $* > $(SIGNOFF_STATUS)/$*.log 2>&1; then echo PASS; else echo FAIL; fi \
 		> $(SIGNOFF_STATUS)/$*.status
 
-SIGNOFF_JOBS ?= 4
+# The power check runs its simulations side by side in a make of its own, outside the job slots
+# of the sign-off parts.
+own-check-power: top-final tile-abstract
+	@mkdir -p $(SIGNOFF_STATUS)
+	@if $(MAKE) --no-print-directory -j$(SIGNOFF_POWER_JOBS) check-power > $(SIGNOFF_STATUS)/check-power.log 2>&1; \
+		then echo PASS; else echo FAIL; fi > $(SIGNOFF_STATUS)/check-power.status
 
+# Prerequisites start in the order given, so the power check goes first once the top is final.
 .PHONY: signoff-parts
-signoff-parts: signoff-thc_tile signoff-thc_top $(addprefix own-,$(OWN_CHECKS))
+signoff-parts: signoff-thc_tile own-check-power signoff-thc_top $(addprefix own-,$(filter-out check-power,$(OWN_CHECKS)))
+
+SIGNOFF_HASHED = $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds
 
 signoff:
 	$(MAKE) --no-print-directory tile-abstract
@@ -323,4 +369,11 @@ signoff:
 		echo "own check $$check: $$result, see $(SIGNOFF_STATUS)/$$check.log"; \
 		test "$$result" = PASS || status=1; \
 	done; \
+	if sha256sum $(SIGNOFF_HASHED) $$(find $(HANDOFF_DIR) -maxdepth 1 -type f \( -name '*.gds' -o -name '*.lef' \
+		-o -name '*.lib' -o -name '*.v' -o -name '*.spef' -o -name '*.sdc' \) | sort) > $(SIGNOFF_OUT)/sha256.txt; then \
+		echo "SHA-256 of the final databases, layouts and hand-off views: $(SIGNOFF_OUT)/sha256.txt"; \
+		cat $(SIGNOFF_OUT)/sha256.txt; \
+	else \
+		echo "SHA-256: a final database, layout or hand-off view is missing"; status=1; \
+	fi; \
 	exit $$status

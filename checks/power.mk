@@ -1,7 +1,10 @@
-# Standard-cell power at full load, idle and partial load
+# Standard-cell power at full load, idle and partial load, at the operating point of the
+# specification and, for full and partial load, at the testbench's high-diffusion set
 
 POWER_BUILD := build/power
-POWER_RUNS := workload idle blanked partial
+# The first four runs are at the operating point of the specification, the last two at the
+# testbench's high-diffusion set. The blanked run is the longest and comes first.
+POWER_RUNS := blanked workload idle partial hd_workload hd_partial
 POWER_STA := FLOW_HOME=$(FLOW_HOME) sta -no_splash -exit checks/power.tcl
 POWER_RESULTS := build/thc_top/results
 POWER_TILE_RESULTS := build/thc_tile/results
@@ -21,7 +24,7 @@ POWER_CHECK = $(POWER_MAKE) $(POWER_BUILD)/$(1)/summary.log > $(POWER_BUILD)/$(1
 
 # check-power judges the final netlists with their parasitics. Until the top is routed,
 # power-synth (gate-level activity) and power-rtl (RTL activity) give estimates on the top's
-# synthesized netlist. Run them with -j4 to capture and analyse the four runs side by side.
+# synthesized netlist. Run them with -j6 to capture and analyse the six runs side by side.
 .PHONY: check-power power-synth power-rtl
 
 check-power:

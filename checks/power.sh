@@ -143,8 +143,17 @@ EOF
 }
 
 # One run of one test, which captures its window and gives its verdict
+# A run is named after its test. Runs at the operating point of the specification carry the
+# test's name alone, runs at the testbench's high-diffusion set the prefix hd_.
 capture() {
   local out=$1 test=$2 saif=$3
+  local set=operating
+  case $test in
+    hd_*)
+      test=${test#hd_}
+      set=high_diffusion
+      ;;
+  esac
   local log=${saif%.saif}.sim.log
   local binary=$out/obj/power_tb
   local clk
@@ -152,7 +161,8 @@ capture() {
   [ -x "$binary" ] || { echo "power.sh: no simulator in $out" >&2; exit 1; }
   rm -f "$saif" "$saif.raw" "$saif.window"
 
-  "$binary" +verilator+seed+1 "+test=$test" "+period_ns=$clk" "+power_dump=$saif.raw" > "$log" 2>&1 || true
+  "$binary" +verilator+seed+1 "+test=$test" "+power_set=$set" "+period_ns=$clk" "+power_dump=$saif.raw" > "$log" 2>&1 || true
+  grep -q "^info: test $test, .*, power set $set\$" "$log" || { echo "power.sh: run $test does not report the $set set, see $log" >&2; exit 1; }
 
   # Window
   local starts ends from to

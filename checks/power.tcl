@@ -1,15 +1,24 @@
 # Standard-cell power of thc_top at full load, at idle and at partial load
+# The runs without a prefix are at the operating point of the specification, the runs with the
+# prefix hd_ at the testbench's high-diffusion set. Each judged run is held to its limit as a
+# share of the full-load run at the same set.
 
 set out $::env(POWER_OUT)
-set runs {workload idle blanked partial}
+set runs {blanked workload idle partial hd_workload hd_partial}
 if {[info exists ::env(POWER_RUNS)]} {
   set runs $::env(POWER_RUNS)
 }
 
-# Ratio limits of the standard-cell power to the workload's, in percent
+# Ratio limits of the standard-cell power to the full load's, in percent, and the full-load run
+# that each ratio is taken of
 set limit(idle) 15.0
 set limit(blanked) 15.0
 set limit(partial) 55.0
+set limit(hd_partial) 55.0
+set reference(idle) workload
+set reference(blanked) workload
+set reference(partial) workload
+set reference(hd_partial) hd_workload
 
 proc fail {message} {
   catch {sta::redirect_string_end}
@@ -29,16 +38,28 @@ proc watts {value} {
 
 # Summary of the runs
 if {![info exists ::env(POWER_RUN)]} {
-  if {[lindex $runs 0] ne "workload"} {
-    fail "the runs ($runs) do not begin with the workload"
-  }
-  set judged [lrange $runs 1 end]
-  foreach run $judged {
-    if {![info exists limit($run)]} {
+  # Full-load runs first, then the judged runs in the order given
+  set full {}
+  set judged {}
+  foreach run $runs {
+    if {[info exists limit($run)]} {
+      lappend judged $run
+    } elseif {[lsearch [array get reference] $run] >= 0} {
+      lappend full $run
+    } else {
       fail "no limit for the $run run"
     }
   }
-  foreach run $runs {
+  foreach run $judged {
+    if {[lsearch $full $reference($run)] < 0} {
+      fail "the $run run is judged against the $reference($run) run, which is not among the runs ($runs)"
+    }
+  }
+  if {[llength $judged] == 0} {
+    fail "no judged run among the runs ($runs)"
+  }
+  set ordered [concat $full $judged]
+  foreach run $ordered {
     need_file $out/$run.power "result of the $run run"
     set channel [open $out/$run.power]
     set result($run) [read $channel]
@@ -50,33 +71,36 @@ if {![info exists ::env(POWER_RUN)]} {
     }
   }
 
-  foreach run $judged {
-    if {[dict get $result($run) basis] ne [dict get $result(workload) basis]} {
-      fail "the $run and workload results rest on different inputs"
+  set first [lindex $full 0]
+  foreach run $ordered {
+    if {[dict get $result($run) basis] ne [dict get $result($first) basis]} {
+      fail "the $run and $first results rest on different inputs"
     }
   }
-  set workload [dict get $result(workload) cells]
-  if {$workload <= 0.0} {
-    fail "workload standard-cell power is [watts $workload]"
+  foreach run $full {
+    if {[dict get $result($run) cells] <= 0.0} {
+      fail "$run standard-cell power is [watts [dict get $result($run) cells]]"
+    }
   }
-  puts [format "%-10s %14s %14s %14s %14s %14s" run "standard cells" sequential combinational clock macros]
-  foreach run $runs {
+  puts [format "%-12s %14s %14s %14s %14s %14s" run "standard cells" sequential combinational clock macros]
+  foreach run $ordered {
     set figures $result($run)
-    puts [format "%-10s %14s %14s %14s %14s %14s" $run \
+    puts [format "%-12s %14s %14s %14s %14s %14s" $run \
       [watts [dict get $figures cells]] [watts [dict get $figures sequential]] \
       [watts [dict get $figures combinational]] [watts [dict get $figures clock]] \
       [watts [dict get $figures macros]]]
   }
-  foreach run $runs {
+  foreach run $ordered {
     puts "$run: [dict get $result($run) activity], annotated [dict get $result($run) annotated]"
   }
-  puts "basis: [dict get $result(workload) basis]"
+  puts "basis: [dict get $result($first) basis]"
 
   set verdict PASS
   set line ""
   foreach run $judged {
-    set ratio($run) [expr {100.0 * [dict get $result($run) cells] / $workload}]
-    puts [format "%s / workload: %.1f%% (limit %.0f%%)" $run $ratio($run) $limit($run)]
+    set base [dict get $result($reference($run)) cells]
+    set ratio($run) [expr {100.0 * [dict get $result($run) cells] / $base}]
+    puts [format "%s / %s: %.1f%% (limit %.0f%%)" $run $reference($run) $ratio($run) $limit($run)]
     if {$ratio($run) > $limit($run)} {
       set verdict FAIL
     }
@@ -84,29 +108,36 @@ if {![info exists ::env(POWER_RUN)]} {
   }
 
   # Breakdowns side by side
-  # The workload's share is of its own total, the other runs' percentages are of the same row
-  # at full load.
+  # A full-load run's share is of its own total, a judged run's percentage is of the same row
+  # in its full-load run.
   foreach {title key} {unit by_unit "part of the clock network" by_clock} {
     puts ""
-    set header [format "%-28s %18s" $title "workload mW share"]
+    set header [format "%-28s" $title]
+    foreach run $full {
+      append header [format " %20s" "$run mW share"]
+    }
     foreach run $judged {
       append header [format " %20s" "$run mW of full"]
     }
     puts $header
-    set rows [dict keys [dict get $result(workload) $key]]
-    foreach run $judged {
+    set rows [dict keys [dict get $result($first) $key]]
+    foreach run $ordered {
       if {[dict keys [dict get $result($run) $key]] ne $rows} {
-        fail "the $run and workload breakdowns by $title have different rows"
+        fail "the $run and $first breakdowns by $title have different rows"
       }
     }
     foreach row [concat $rows total] {
-      foreach run $runs {
+      foreach run $ordered {
         set value($run) [expr {$row eq "total" ? [dict get $result($run) cells] : [dict get $result($run) $key $row]}]
       }
-      set text [format "%-28s %10.3f %6.1f%%" $row [expr {$value(workload) * 1e3}] [expr {100.0 * $value(workload) / $workload}]]
+      set text [format "%-28s" $row]
+      foreach run $full {
+        append text [format " %12.3f %6.1f%%" [expr {$value($run) * 1e3}] [expr {100.0 * $value($run) / [dict get $result($run) cells]}]]
+      }
       foreach run $judged {
-        if {$value(workload) > 0.0} {
-          append text [format " %12.3f %6.1f%%" [expr {$value($run) * 1e3}] [expr {100.0 * $value($run) / $value(workload)}]]
+        set base $value($reference($run))
+        if {$base > 0.0} {
+          append text [format " %12.3f %6.1f%%" [expr {$value($run) * 1e3}] [expr {100.0 * $value($run) / $base}]]
         } else {
           append text [format " %12.3f %7s" [expr {$value($run) * 1e3}] -]
         }
@@ -115,42 +146,49 @@ if {![info exists ::env(POWER_RUN)]} {
     }
   }
 
-  # Units side by side
+  # Units side by side, with each partial run's share of its full load and its parts
   set units {}
-  foreach run $runs {
+  foreach run $ordered {
     lappend units {*}[dict keys [dict get $result($run) units]]
+  }
+  set partials {}
+  foreach run $judged {
+    if {[string match *partial $run]} {
+      lappend partials $run
+    }
   }
   puts ""
   set header [format "%-26s" unit]
-  foreach run $runs {
-    append header [format " %10s" $run]
+  foreach run $ordered {
+    append header [format " %12s" $run]
   }
-  if {[info exists result(partial)]} {
-    append header [format " %8s %10s %10s %10s" partial% "clock" sequential combinational]
+  foreach run $partials {
+    append header [format " %12s %10s %10s %10s" "$run%" "clock" sequential combinational]
   }
   puts $header
   foreach unit [lsort -unique $units] {
     set row [format "%-26s" $unit]
-    foreach run $runs {
+    foreach run $ordered {
       set value($run) [expr {[dict exists $result($run) units $unit total] ? [dict get $result($run) units $unit total] : 0.0}]
-      append row [format " %10.4f" [expr {$value($run) * 1e3}]]
+      append row [format " %12.4f" [expr {$value($run) * 1e3}]]
     }
-    if {[info exists result(partial)]} {
-      append row [expr {$value(workload) > 0.0 ? [format " %7.1f%%" [expr {100.0 * $value(partial) / $value(workload)}]] : [format " %8s" -]}]
+    foreach run $partials {
+      set base $value($reference($run))
+      append row [expr {$base > 0.0 ? [format " %11.1f%%" [expr {100.0 * $value($run) / $base}]] : [format " %12s" -]}]
       foreach class {clock sequential combinational} {
-        set part [expr {[dict exists $result(partial) units $unit $class] ? [dict get $result(partial) units $unit $class] : 0.0}]
+        set part [expr {[dict exists $result($run) units $unit $class] ? [dict get $result($run) units $unit $class] : 0.0}]
         append row [format " %10.4f" [expr {$part * 1e3}]]
       }
     }
     puts $row
   }
-  if {[info exists result(partial)]} {
-    puts "(mW; the last three columns are the partial run)"
+  if {[llength $partials] > 0} {
+    puts "(mW; the columns after each partial run's share are that run's parts)"
   } else {
     puts "(mW)"
   }
 
-  if {[dict get $result(workload) estimate]} {
+  if {[dict get $result($first) estimate]} {
     append line " (estimate)"
   }
   puts "CHECK power $verdict$line"

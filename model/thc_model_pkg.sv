@@ -124,6 +124,9 @@ package thc_model_pkg;
     longint steps;
     bit changed;
     int changed_nodes;
+    // Bit b: before the last sweep, band b's state was zero, the facing edge rows of the bands
+    // next to it were zero and no energy was binned into it. Only the power study reads it.
+    logic [3:0] quiet_bands;
     bit binned;
 
     function new();
@@ -144,6 +147,7 @@ package thc_model_pkg;
       steps = 0;
       changed = 0;
       changed_nodes = 0;
+      quiet_bands = '0;
       binned = 0;
     endfunction
 
@@ -172,6 +176,21 @@ package thc_model_pkg;
       dy_active = dy_next;
       changed = 0;
       changed_nodes = 0;
+      quiet_bands = '1;
+      foreach (r[i, j]) begin
+        if (r[i][j] != 0 || s[i][j] != 0) begin
+          quiet_bands[i / 8] = 1'b0;
+          if (i % 8 == 0 && i > 0) begin
+            quiet_bands[i / 8 - 1] = 1'b0;
+          end
+          if (i % 8 == 7 && i < LAST) begin
+            quiet_bands[i / 8 + 1] = 1'b0;
+          end
+        end
+        if (e[i][j] != 0) begin
+          quiet_bands[i / 8] = 1'b0;
+        end
+      end
       foreach (r[i, j]) begin
         sum_r = r_at(i - 1, j) + r_at(i + 1, j) + r_at(i, j - 1) + r_at(i, j + 1);
         sum_s = s_at(i - 1, j) + s_at(i + 1, j) + s_at(i, j - 1) + s_at(i, j + 1);
@@ -279,6 +298,7 @@ package thc_model_pkg;
       twin.steps = steps;
       twin.changed = changed;
       twin.changed_nodes = changed_nodes;
+      twin.quiet_bands = quiet_bands;
       twin.binned = binned;
       return twin;
     endfunction

@@ -835,8 +835,9 @@ module thc_tb;
         @(negedge clk);
         if (running && tracks.size() > 0 && tracks[0].step_count != traced) begin
           traced = tracks[0].step_count;
-          $display("info: model step %0d nonzero %0d changed %0d hottest %0d", traced - 1,
-                   tracks[0].nonzero_nodes(), tracks[0].model.changed_nodes, tracks[0].model.hottest());
+          $display("info: model step %0d nonzero %0d changed %0d hottest %0d quiet_bands %b", traced - 1,
+                   tracks[0].nonzero_nodes(), tracks[0].model.changed_nodes, tracks[0].model.hottest(),
+                   tracks[0].model.quiet_bands);
         end
       end
     end
