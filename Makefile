@@ -165,9 +165,11 @@ ci-model:
 	$(MAKE) --no-print-directory operating-point
 	$(MAKE) --no-print-directory operating-point-bad
 
-# The mutant proofs with their bad inputs, and the feed protocol that they assume
+# The mutant proofs with their bad inputs, the feed protocol that they assume, and the candidate
+# fix for traffic after skipped step starts. check-late-start itself fails on the released RTL
+# and runs in make checks and make signoff.
 ci-proofs:
-	$(MAKE) --no-print-directory proofs proofs-bad check-feed-protocol
+	$(MAKE) --no-print-directory proofs proofs-bad check-feed-protocol check-late-start-candidate
 
 ci-signoff: ci-signoff-top ci-signoff-tile
 
@@ -312,7 +314,7 @@ SIGNOFF_OUT := build/signoff
 SIGNOFF_STATUS := $(SIGNOFF_OUT)/status
 OWN_CHECKS = check-flat-timing check-clock-gating check-xprop check-scan-shift check-topmetal2 \
   check-antenna-strict check-power top-check-floorplan tile-check-floorplan handoff proofs \
-  check-feed-protocol operating-point
+  check-feed-protocol operating-point check-late-start
 SIGNOFF_VERDICT = python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])'
 
 .PHONY: signoff signoff-thc_tile signoff-thc_top $(addprefix own-,$(OWN_CHECKS))

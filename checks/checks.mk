@@ -17,7 +17,7 @@ TOPMETAL2_GDS ?= $(FLAT_TOP_RESULTS)/6_final.gds
 TOPMETAL2_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: checks check-flat-timing check-clock-gating check-xprop check-scan-shift
-checks: check-flat-timing check-clock-gating check-xprop check-scan-shift check-feed-protocol
+checks: check-flat-timing check-clock-gating check-xprop check-scan-shift check-feed-protocol check-late-start
 
 check-flat-timing:
 	$(FLAT_ENV) sta -no_splash -exit checks/flat_timing.tcl
@@ -132,3 +132,22 @@ check-feed-protocol-bad:
 	  $(CHECKS_BAD)/feed_protocol/thc_top.sv > $(CHECKS_BAD)/feed_protocol/check.log 2>&1; \
 	  status=$$?; cat $(CHECKS_BAD)/feed_protocol/check.log; \
 	  [ $$status -ne 0 ] && grep -q 'breaks the protocol' $(CHECKS_BAD)/feed_protocol/check.log
+
+# Traffic after skipped step starts
+# The testbench's run late_start is not among the twelve runs of sign-off. It fails on the RTL as
+# it stands (design review, case 24), with the feed protocol monitor bound in as above. The
+# candidate fix opens the sweep counter's clock gate only for a sweep that runs, and on a copy it
+# must pass late_start and the twelve runs without a break.
+.PHONY: check-late-start check-late-start-candidate
+check-late-start:
+	FEED_BUILD=build/checks/late_start FEED_CHECK=late_start FEED_TESTS=+test=late_start \
+	  checks/feed_protocol.sh
+
+check-late-start-candidate:
+	@mkdir -p build/checks/late_start_candidate
+	sed 's/\.enable(step_start | sweep_active),/.enable(run | sweep_active),/' rtl/thc_sweep_seq.sv \
+	  > build/checks/late_start_candidate/thc_sweep_seq.sv
+	! cmp -s rtl/thc_sweep_seq.sv build/checks/late_start_candidate/thc_sweep_seq.sv
+	FEED_BUILD=build/checks/late_start_candidate/build FEED_CHECK=late_start_candidate \
+	  FEED_TESTS="+test=late_start $$(python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')" \
+	  checks/feed_protocol.sh build/checks/late_start_candidate/thc_sweep_seq.sv

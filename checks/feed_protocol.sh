@@ -1,20 +1,23 @@
 #!/usr/bin/env bash
 # Tile feed protocol in every testbench run, on the RTL with the protocol monitor bound in
 #
-# Usage: checks/feed_protocol.sh [THC_TOP_SOURCE]
-# A different thc_top source stands in for the bad input. FEED_BUILD names the build folder.
+# Usage: checks/feed_protocol.sh [SOURCE]
+# SOURCE replaces the RTL file of the same name, for a bad input or a candidate fix. FEED_BUILD
+# names the build folder, FEED_TESTS replaces the testbench runs of design.json (plusargs, with
+# commas for spaces) and FEED_CHECK the name in the CHECK line.
 
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
 build=${FEED_BUILD:-build/checks/feed_protocol}
-top_source=${1:-rtl/thc_top.sv}
+source=${1:-}
+check=${FEED_CHECK:-feed_protocol}
 timeout_seconds=${FEED_TIMEOUT:-900}
 kit=${PDK_ROOT:-}/ihp-sg13g2/libs.ref
 
 fail() {
   echo "feed_protocol: $1"
-  echo "CHECK feed_protocol FAIL"
+  echo "CHECK $check FAIL"
   exit 1
 }
 
@@ -26,7 +29,15 @@ read -r -a bench < <(python3 -c 'import json; print(" ".join(json.load(open("des
   || fail "design.json has no bench"
 read -r -a tests < <(python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))') \
   || fail "design.json has no bench runs"
-rtl=("${rtl[@]/rtl\/thc_top.sv/$top_source}")
+if [ -n "${FEED_TESTS:-}" ]; then
+  read -r -a tests <<< "$FEED_TESTS"
+fi
+if [ -n "$source" ]; then
+  [ -f "$source" ] || fail "missing $source"
+  original="rtl/$(basename "$source")"
+  [[ " ${rtl[*]} " == *" $original "* ]] || fail "$source replaces no RTL file"
+  rtl=("${rtl[@]/$original/$source}")
+fi
 models=("$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
         "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
         "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
@@ -69,4 +80,4 @@ for test in "${tests[@]}"; do
 done
 [ "$total_sweeps" -gt 0 ] || { echo "feed_protocol: no sweep was seen"; status=1; }
 [ $status -eq 0 ] || fail "protocol broken or a run failed"
-echo "CHECK feed_protocol PASS"
+echo "CHECK $check PASS"

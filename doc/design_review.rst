@@ -5,13 +5,15 @@ The plan of Saloum-THC (the specification with its floorplan and clocking) was r
 any design work by reviewers who had no part in it. They worked concrete cases through it, from
 ordinary traffic to limits, errors and mode changes, recomputed its budgets, and reported only
 faults that they could show with a failing case. The plan was then fixed, and the table below
-keeps the result. Cases 11 to 16 were found later by reading the plan, and cases 17 to 23 by the mutation
-analysis and the power work.
+keeps the result. Cases 11 to 16 were found later by reading the plan, cases 17 to 23 by the
+mutation analysis and the power work, and case 24 by the harness of a mutant proof. Case 24 is
+an open fault of the released RTL.
 
 Every case names the testbench run or flow run that covers it. The testbench runs are workload,
 idle, partial, step320, ahb, resets, edges, gaps, cold, decay, residue and crossing, and the
 power check also runs blanked (workload traffic, then the beam blanked until the steady skip
-holds). The flow runs are the
+holds). Run late_start (traffic after 4 to 11 skipped step starts) is not among sign-off's
+twelve and runs in ``make check-late-start``. The flow runs are the
 first top placement (utilization by strip and global-route overflow) and the floorplan check
 (pin sides, channels and macro orientation).
 
@@ -206,19 +208,25 @@ first top placement (utilization by strip and global-route overflow) and the flo
      - serious
      - The run counts the nonzero nodes of the reference model after every step and opens the
        window once the last 20 counts lie within 1% of their mean. That is step 123 at the
-       bench's seed, with about 988 nodes nonzero. The window lasts 10 steps and must meet the
+       bench's seed, with about 995 nodes nonzero. The window lasts 10 steps and must meet the
        same bound, and the run fails if the count has not settled by step 200.
      - Testbench run partial
 
    * - 20
-     - At partial load the settled grid has about 988 of 1,024 nodes nonzero and 69% to 97% of
-       each band's nodes change in every sweep, so a skip of bands or columns unchanged for two
-       sweeps (evaluated in the reference model) would skip none of the settled sweeps, and the
-       partial ratio reads 90.1% against 55%.
+     - At the testbench's coefficients (the high-diffusion set) the settled partial grid has
+       about 995 of 1,024 nodes nonzero and 69% to 97% of each band's nodes change in every
+       sweep, so a skip of bands or columns unchanged for two sweeps (evaluated in the reference
+       model) would skip none of the settled sweeps, and the partial ratio reads 90.1% against
+       55%. That set diffuses about thirty times faster than the plate, and no document said
+       at which set the power figures hold.
      - serious
-     - None found within the loads' definitions. The skip was not built. The miss stands in the
-       pending list.
-     - Power check, runs partial and blanked
+     - The specification states the operating point (section "Operating point"), and the power
+       check judges idle, blanked and partial load there. At the operating point the heat stays
+       in its quarter of the window and about 35% of the nodes change per sweep. The
+       high-diffusion set stays in the check with its own full load, and its partial ratio
+       stays in the pending list.
+     - Power check, runs blanked, workload, idle and partial at the operating point, and
+       hd_workload and hd_partial; make operating-point
    * - 21
      - A compute reset a few cycles before the sweep's last displacement write would leave the
        displacement feeder's pair flag set if the flag lost its reset (mutant
@@ -253,12 +261,41 @@ first top placement (utilization by strip and global-route overflow) and the flo
        value, so every gate opens with the line shift and every window is computed, as for
        window_nonzero.
      - none
-     - No fix needed.
+     - No fix needed. The reason given for the first line gate is incomplete. A compute reset
+       stops the line before it has flushed, and the open gate then copies the pin register
+       into positions 1 and 2. Those two nodes travel just ahead of the next first node, where
+       a valid window reads them only through a north or west edge, which gives zero instead.
      - Proofs dn_first and row under the tile feed protocol (no first node finds line_row at
        6, and no valid node other than a first one reaches the pin register between a compute
        reset and the next first node). A tile started exactly 7 idle cycles after a sweep does
-       show the halo_dn_load fault, which the protocol rules out. The other four are argued
-       only, neither proved nor tested
+       show the halo_dn_load fault, which the protocol rules out. Proofs zero_window and
+       flag_gate for any tile inputs (a window that the gate skips has zero taps and its node a
+       zero centre and energy, and a line group kept closed in a line shift holds what the
+       shift would load). Proof line_gate under the protocol (no valid window or centre reads a
+       position that the open gate can change). Proof sweep_end for write_last of state
+       feeder 0 (the displacement feeder's last write is never seen before the state feeder's,
+       by k-induction). The protocol does not hold after skipped step starts (case 24), so the
+       proofs that assume it cover only the sweeps that case 24 leaves alone
+   * - 24
+     - A sweep that follows skipped step starts begins with a stale read. The sweep counter's
+       clock gate opens at every step start, so a skipped one advances the counter and decodes
+       the read strobes from it, and the sweep that runs next keeps them in its first cycle.
+       After a compute reset with the first shot in step 7, the state feeders read word 0 in
+       cycle 1 of the sweep in step 8, every tile takes two extra nodes, the first of them
+       flagged first, and the sweep ends two cycles early. The state and displacement writes
+       then stay two nodes out of place until the next compute reset, and corrected shots leave
+       one LSB or more away from the specification's. After a sweep the counter stands near 287
+       and wraps after 225 skipped step starts, so shots that resume after 232 to 486 skipped
+       steps (about 0.5 to 1.1 ms of blanked beam) hit the same case at every other step. None
+       of the twelve runs of sign-off reaches it.
+     - serious
+     - Open: the RTL is frozen for release 1.1. The candidate fix opens the sweep counter's
+       clock gate only for a sweep that runs (run | sweep_active in place of step_start |
+       sweep_active). On a copy of the RTL it passes late_start and the twelve runs with no
+       break of the feed protocol (``make check-late-start-candidate``). It changes the top's
+       netlist, so it needs a release of its own.
+     - Testbench run late_start in ``make check-late-start``, which fails on the released RTL
+       with protocol breaks at tiles 0 to 2 and corrected shots one LSB off
 
 Budgets that held
 -----------------
@@ -289,16 +326,16 @@ These were found by reasoning or by probes and have no fix yet.
   columns in consecutive cycles from a first node, at least 12 idle cycles between sweeps, the
   same flags at every tile). The feed protocol check finds no break in the twelve testbench
   runs, but the property is not proved for the whole top: PDR on the top with both clocks was
-  still undecided after 45 minutes. Four of the six mutants of case 23 are argued only.
-- Partial-load power does not follow the load. Rounding half up keeps an isolated value below
-  2048 / k_R from ever decaying, and at the testbench's weak decay (k_R = 30, k_S = 20) the
-  heat of a quarter of the window spreads over the whole grid: the settled partial window has
-  about 988 of 1,024 nodes nonzero, and in the reference model 69% to 97% of each band's nodes
-  still change in every sweep after step 105. The sweep therefore costs about as much at
-  partial load as at full load. Skipping bands or columns that have not changed for two sweeps
-  was evaluated in the model and would skip none in the settled window.
-- The grid takes about 380 steps (0.9 ms at STEP = 320) after the beam is blanked before the
-  steady skip holds, and sweeps at about full power until then.
+  still undecided after 45 minutes. The design breaks it after skipped step starts (case 24),
+  which run late_start shows.
+- Partial-load power follows the spread of heat, not the shot rate. At the high-diffusion set
+  the heat of a quarter of the window spreads over the whole grid, about 995 of 1,024 nodes
+  are nonzero in the settled window, and the sweep costs about as much at partial load as at
+  full load. At the operating point the heat stays in its quarter, but a load whose heat
+  spreads further would cost more in the same way.
+- The grid takes about 380 steps (0.9 ms at STEP = 320) at the high-diffusion set, and 318
+  steps at the operating point, after the beam is blanked before the steady skip holds, and
+  sweeps at about full power until then.
 - The displacement feeder keeps a copy of the buffer select that it refreshes while a sweep is
   active. This is exact only while the first displacement write of a sweep comes at least two
   cycles after the step start (it comes about twenty cycles after).

@@ -430,7 +430,7 @@ register units. Both terms round to zero: k_R = 0, and k_S keeps its 120.
 
 Shift. The shift is the smallest at which no node saturates in the testbench's full-load
 workload at this set, which gives the highest temperatures that the range allows and so the
-least favourable case for power. At shift 17 a node reaches 65535 in the workload's step 15; at
+least favourable case for power. At shift 17 a node reaches 65535 in the workload's step 17; at
 shift 18 the hottest value over the run is 59,195 (``make operating-point``).
 
 g keeps the value of the high-diffusion set. It scales the displacement only and does not

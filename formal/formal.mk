@@ -1,16 +1,19 @@
 # Property proofs
 # Each proof prints PROOF NAME PASS and fails otherwise. The bad inputs run the same harness on
-# a tile with a broken control, put the halo shadow on the upper tile, where the fault shows, or
-# let sweeps follow each other too closely, and succeed only if the proof fails with a
-# counterexample.
+# a tile with a broken control or zero flag, put the halo shadow on the upper tile, where the
+# fault shows, let sweeps follow each other too closely, or check a claim that a reset breaks,
+# and succeed only if the proof fails with a counterexample.
 
 PROOF_TILE_RTL = rtl/thc_pkg.sv rtl/thc_tile_control.sv rtl/thc_tile_displacement.sv \
   rtl/thc_tile_output.sv rtl/thc_tile_update.sv rtl/thc_tile_window.sv rtl/thc_tile.sv
 PROOF_PAIR = formal/thc_feed_protocol.sv formal/thc_tile_pair_props.sv
+PROOF_GATES = formal/thc_feed_protocol.sv formal/thc_tile_gate_props.sv
 PROOF_BAD = build/formal/bad
 
-.PHONY: proofs proof-halo proof-count proof-window proof-row proof-dn-first
-proofs: proof-halo proof-count proof-window proof-row proof-dn-first
+.PHONY: proofs proof-halo proof-count proof-window proof-row proof-dn-first proof-zero-window \
+  proof-flag-gate proof-line-gate
+proofs: proof-halo proof-count proof-window proof-row proof-dn-first proof-zero-window \
+  proof-flag-gate proof-line-gate
 
 proof-halo:
 	formal/prove.sh halo thc_tile_pair_props PROVE_HALO $(PROOF_TILE_RTL) $(PROOF_PAIR)
@@ -27,6 +30,15 @@ proof-row:
 proof-dn-first:
 	formal/prove.sh dn_first thc_tile_pair_props PROVE_DN_FIRST $(PROOF_TILE_RTL) $(PROOF_PAIR)
 
+proof-zero-window:
+	formal/prove.sh zero_window thc_tile_gate_props PROVE_ZERO_WINDOW $(PROOF_TILE_RTL) $(PROOF_GATES)
+
+proof-flag-gate:
+	formal/prove.sh flag_gate thc_tile_gate_props PROVE_FLAG_GATE $(PROOF_TILE_RTL) $(PROOF_GATES)
+
+proof-line-gate:
+	formal/prove.sh line_gate thc_tile_gate_props PROVE_LINE_GATE $(PROOF_TILE_RTL) $(PROOF_GATES)
+
 # The feed protocol at the top, which the tile proofs assume
 .PHONY: proof-top-protocol
 proof-top-protocol:
@@ -34,9 +46,22 @@ proof-top-protocol:
 	  $(filter-out rtl/thc_clock_gate.sv,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')) \
 	  formal/thc_feed_protocol.sv formal/thc_top_props.sv
 
+# The end of a sweep with state feeder 0 and the displacement feeder
+# PDR has not decided it within 15 minutes, but its invariants are inductive, so it runs as
+# k-induction on z3 at depth 2.
+PROOF_SWEEP = rtl/thc_pkg.sv rtl/thc_sweep_seq.sv rtl/thc_state_feeder.sv rtl/thc_tile_control.sv \
+  rtl/thc_disp_feeder.sv formal/thc_feed_protocol.sv formal/thc_sweep_props.sv
+
+.PHONY: proof-sweep-end
+proofs: proof-sweep-end
+proof-sweep-end:
+	PROOF_ENGINE="smtbmc z3" PROOF_DEPTH=2 formal/prove.sh sweep_end thc_sweep_props "" $(PROOF_SWEEP)
+
 # Bad inputs
-.PHONY: proofs-bad proof-halo-bad proof-count-bad proof-window-bad proof-row-bad proof-dn-first-bad
-proofs-bad: proof-halo-bad proof-count-bad proof-window-bad proof-row-bad proof-dn-first-bad
+.PHONY: proofs-bad proof-halo-bad proof-count-bad proof-window-bad proof-row-bad proof-dn-first-bad \
+  proof-zero-window-bad proof-flag-gate-bad proof-line-gate-bad
+proofs-bad: proof-halo-bad proof-count-bad proof-window-bad proof-row-bad proof-dn-first-bad \
+  proof-zero-window-bad proof-flag-gate-bad proof-line-gate-bad
 checks-bad: proofs-bad
 
 proof-halo-bad:
@@ -75,3 +100,41 @@ proof-row-bad:
 proof-dn-first-bad:
 	PROOF_EXPECT=fail formal/prove.sh dn_first_bad thc_tile_pair_props "PROVE_DN_FIRST FEED_QUIET=1" \
 	  $(PROOF_TILE_RTL) $(PROOF_PAIR)
+
+# A window flag that ignores the east neighbour, so that a window with a nonzero east tap is
+# skipped
+proof-zero-window-bad:
+	@mkdir -p $(PROOF_BAD)/zero_window
+	sed 's/, east_edge | line_zero\[EAST\]}/}/' \
+	  rtl/thc_tile_window.sv > $(PROOF_BAD)/zero_window/thc_tile_window.sv
+	! cmp -s rtl/thc_tile_window.sv $(PROOF_BAD)/zero_window/thc_tile_window.sv
+	PROOF_EXPECT=fail formal/prove.sh zero_window_bad thc_tile_gate_props PROVE_ZERO_WINDOW \
+	  $(subst rtl/thc_tile_window.sv,$(PROOF_BAD)/zero_window/thc_tile_window.sv,$(PROOF_TILE_RTL)) \
+	  $(PROOF_GATES)
+
+# Zero flags that shift while the line stands
+proof-flag-gate-bad:
+	@mkdir -p $(PROOF_BAD)/flag_gate
+	sed 's/\.enable(line_shift & ~&{line_zero, line_energy_zero}),/.enable(~\&{line_zero, line_energy_zero}),/' \
+	  rtl/thc_tile_window.sv > $(PROOF_BAD)/flag_gate/thc_tile_window.sv
+	! cmp -s rtl/thc_tile_window.sv $(PROOF_BAD)/flag_gate/thc_tile_window.sv
+	PROOF_EXPECT=fail formal/prove.sh flag_gate_bad thc_tile_gate_props PROVE_FLAG_GATE \
+	  $(subst rtl/thc_tile_window.sv,$(PROOF_BAD)/flag_gate/thc_tile_window.sv,$(PROOF_TILE_RTL)) \
+	  $(PROOF_GATES)
+
+# Positions 1 and 2 never differ, which a compute reset before the line has flushed breaks
+proof-line-gate-bad:
+	PROOF_EXPECT=fail formal/prove.sh line_gate_bad thc_tile_gate_props "PROVE_LINE_GATE FLUSH_ONLY" \
+	  $(PROOF_TILE_RTL) $(PROOF_GATES)
+
+# A state feeder whose last write comes at word 0, so that the displacement feeder's last write
+# can come first. PDR finds the counterexample.
+.PHONY: proof-sweep-end-bad
+proofs-bad: proof-sweep-end-bad
+proof-sweep-end-bad:
+	@mkdir -p $(PROOF_BAD)/sweep_end
+	sed "s/write_word == 7'd127/write_word == 7'd0/" rtl/thc_state_feeder.sv \
+	  > $(PROOF_BAD)/sweep_end/thc_state_feeder.sv
+	! cmp -s rtl/thc_state_feeder.sv $(PROOF_BAD)/sweep_end/thc_state_feeder.sv
+	PROOF_EXPECT=fail PROOF_TIMEOUT=900 formal/prove.sh sweep_end_bad thc_sweep_props "" \
+	  $(subst rtl/thc_state_feeder.sv,$(PROOF_BAD)/sweep_end/thc_state_feeder.sv,$(PROOF_SWEEP))

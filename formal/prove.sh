@@ -4,7 +4,8 @@
 # Usage: formal/prove.sh NAME TOP "DEFINES" FILE...
 # Builds the model in build/formal/NAME, runs PDR on it and prints PROOF NAME PASS or FAIL.
 # An undecided proof, a time-out or a tool error is a failure. PROOF_TIMEOUT (seconds) bounds
-# the run, and PROOF_EXPECT=fail inverts the verdict for the bad inputs.
+# the run, and PROOF_EXPECT=fail inverts the verdict for the bad inputs. PROOF_ENGINE and
+# PROOF_DEPTH replace PDR by k-induction (for instance "smtbmc z3" at depth 2).
 
 set -u -o pipefail
 cd "$(dirname "$0")/.."
@@ -60,13 +61,16 @@ timeout "$timeout_seconds" yosys -q -l "$build/model.log" -p "
 
 # Proof
 # Asynchronous resets stay asynchronous (multiclock), so a reset may fall in any cycle.
+engine=${PROOF_ENGINE:-abc pdr}
+depth=${PROOF_DEPTH:+depth $PROOF_DEPTH}
 cat > "$build/$name.sby" <<EOF
 [options]
 mode prove
 multiclock on
+$depth
 
 [engines]
-abc pdr
+$engine
 
 [script]
 read_rtlil model.il

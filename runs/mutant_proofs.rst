@@ -41,6 +41,27 @@ more than 50), and no valid node during a compute reset.
        open
      - PASS, under 1 s
      - window strobe without the live flag: FAIL at step 45
+   * - zero_window
+     - A window that the gate skips in a line shift has all taps zero, and a valid node whose
+       window was skipped has a zero centre and energy (one tile, any inputs)
+     - PASS, 8 s
+     - window flag without the east neighbour: FAIL at step 19
+   * - flag_gate
+     - A line group whose gate stays closed in a line shift holds what the shift would load
+       (one tile, any inputs)
+     - PASS, 15 s
+     - zero flags that shift while the line stands: FAIL at step 37
+   * - line_gate
+     - No valid window tap that the edges leave open, and no centre that the arithmetic
+       reads, is a position that the first line gate held open can change (one tile, feed
+       protocol)
+     - PASS, 2 s
+     - positions 1 and 2 never differ: FAIL at step 4
+   * - sweep_end
+     - In a running sweep the displacement feeder's last write is never seen before the state
+       feeder's (sequencer, state feeder 0, tile 0's control, displacement feeder)
+     - PASS by k-induction (z3, depth 2), about 10 s; PDR undecided after 15 min
+     - last state write at word 0: FAIL at step 63 (PDR)
 
 The halo proof settles case 17: the faulty design runs through the design's states, because its
 halo registers are the shadow and nothing else differs. Count and window settle case 18: the
@@ -52,6 +73,41 @@ a halo load (bad input: sweeps one idle cycle apart, FAIL at step 32). Proof row
 valid node but a first one reaches the pin register between a compute reset and the next first
 node, so a row count without its reset is never read (bad input: a pin register that drops the
 first flag, FAIL at step 2). Both pass in under a second.
+
+Three more mutants of case 23 are settled on one tile, in a second harness
+(``formal/thc_tile_gate_props.sv``). Each of its proofs first checks that a set zero flag stands
+for zero data. The AND inside window_nonzero stuck at 0 (top survivor 106, in tile 2) and the
+flag gate's enable inverted (tile survivor 104) both send every window through the arithmetic.
+Proof zero_window shows, for any tile inputs, that a window that the gate skips has zero taps
+and that its node, once valid at the centre, has a zero centre and energy. The mutant loads
+that window from the zero taps, so the arithmetic returns exactly the zeros that the design
+forces. With the flag gate inverted the flags also stay clear, so every line group opens at
+each line shift, and proof flag_gate shows that a group kept closed in a shift already holds
+what the shift would load.
+
+The first line gate held open (tile survivor 101) needed more than the review's reason. A
+compute reset stops the line before it has flushed, and the open gate then copies the pin
+register into positions 1 and 2 while the design keeps them. Proof line_gate marks positions 1
+and 2 after every cycle in which the line stands, unless both are flagged zero, and moves the
+marks on with the design's gates, so that every position whose data the mutant can change is
+marked. Under the feed protocol, a valid window never reads a marked tap that its edges leave
+open, and no marked node reaches the arithmetic. Without the north or the west edge in that
+condition the proof fails, so the marked nodes do reach the window. Its bad input states the
+review's reason as it stands, that positions 1 and 2 never differ, and fails through a reset in
+four steps.
+
+write_last of state feeder 0 raised on every write (top survivor 93) is settled by proof
+sweep_end. Its harness (``formal/thc_sweep_props.sv``) holds the sweep sequencer, state feeder
+0, tile 0's control and the displacement feeder, with STEP at least 320, set_ready rising once
+after a compute reset, and the feed protocol at tile 0. It shows that in a running sweep the
+displacement feeder's last write is never seen before the state feeder's, so the sequencer's
+finish, which waits for both, never depends on the state side. PDR was still undecided when
+a 15-minute limit stopped it, and it also left the step gap alone (no step start within 320
+cycles of the last) undecided after 5 minutes on the sequencer by itself. These are the
+relations between counters that stopped the proof on the whole top. With the invariants that
+tie every valid flag and count to the sweep cycle and the step timer, k-induction on z3 at
+depth 2 proves it in about 10 seconds (``make proof-sweep-end``). Its bad input, a last state
+write at word 0, fails under PDR at step 63.
 
 Without the invariants, PDR on the same pair had not converged when it was stopped at frame 49,
 and a miter of the tile against its mutant with free inputs was still open after 20 minutes.
@@ -72,6 +128,27 @@ the four tiles' feed flags and runs the twelve testbench runs. No run breaks it,
 were seen. With the feeders' first flags unconnected (``make check-feed-protocol-bad``) it
 reports a break in the first sweep.
 
+The design does not keep the protocol in every case. The sweep counter's clock gate opens at
+every step start, so a skipped step start advances the counter and decodes the read strobes
+from it, and the sweep that runs next keeps them in its first cycle (design review, case 24).
+The harness of sweep_end showed it first: a compute reset followed by a first shot in step 7
+gave tile 0 two extra nodes in cycles 5 and 6 of the sweep in step 8, the first of them flagged
+first, and the sweep ended two cycles early. None of the twelve runs reaches this case. The new
+testbench run late_start starts traffic after 4 to 11 skipped step starts, and
+``make check-late-start`` runs it with the monitor bound in:
+
+.. code-block:: none
+
+   feed_protocol: +test=late_start: 58 sweeps, 31699 cycles checked, 5 breaks; bench: BENCH FAIL
+   feed_protocol: tile 0 breaks the protocol at 127358000 (valid 0, first 0)
+   CHECK late_start FAIL
+
+The testbench also reports corrected shots one LSB away from the model's from step 13 on. The
+check stays in as a listed miss, because the RTL is frozen for release 1.1. With the sweep
+counter's gate opened only for a sweep that runs, on a copy of the RTL
+(``make check-late-start-candidate``), late_start and the twelve runs pass with no break. The
+proofs that assume the protocol hold only for the sweeps that case 24 leaves alone.
+
 New tests
 ---------
 
@@ -81,8 +158,8 @@ displacement feeder's pair flag without its reset, caught by compute resets in e
 add, caught by lone deposits with empty steps between them (run cold). The simulated time of the
 twelve runs rises from 1,872 to 1,985 us.
 
-Of the other six (case 23), two are proved as above, and four change no port for any legal input
-by the reasons given there, which are neither proved nor tested.
+Of the other six (case 23), all six are now proved as above, under the feed protocol where
+the table says so.
 
 Sign-off's function checks
 --------------------------
@@ -109,7 +186,7 @@ Sign-off's function checks
      - 28 of 30 (survivors 27 and 31: cases 17 and 18, proved)
      - 30 of 30
    * - mutants, control draw
-     - 18 of 20, was 16 (survivors 93 and 106: case 23, argued)
-     - 16 of 20 (survivors 95 and 102: proved; 101 and 104: argued)
+     - 18 of 20, was 16 (survivors 93 and 106: case 23, proved)
+     - 16 of 20 (survivors 95, 101, 102 and 104: case 23, proved)
 
 The recorded figures (runs/signoff.csv) did not change.

@@ -1280,6 +1280,34 @@ module thc_tb;
     check_status();
   endtask
 
+  // Traffic that begins only after some skipped step starts
+  // After a compute reset the grid is cold and every step start is skipped until energy
+  // arrives. The first sweep then follows 4 to 11 skipped step starts.
+  task automatic run_late_start();
+    hot_spots_on_band_edges();
+    source.hot_percent = 50;
+    source.edge_percent = 5;
+    source.w_lo = 64;
+    source.w_hi = 1500;
+    source.h_lo = 64;
+    source.h_hi = 1500;
+    source.d_lo = 16;
+    source.d_hi = 255;
+    start_run(make_set(900, 700, 600, 30, 20, 4095, 320, 17));
+    for (int idle = 4; idle <= 11; idle++) begin
+      wait_steps(idle);
+      source_full(1);
+      wait_steps(8);
+      source_off();
+      wait_steps(2);
+      check_status();
+      wait_cycles($urandom_range(200));
+      compute_reset(8);
+      wait_running();
+    end
+    wait_steps(2);
+  endtask
+
   function automatic int trace_nonzero();
     int count;
     count = tracks[0].nonzero_nodes();
@@ -2276,6 +2304,7 @@ module thc_tb;
       "resets": run_resets();
       "crossing": run_crossing();
       "blanked": run_blanked();
+      "late_start": run_late_start();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
