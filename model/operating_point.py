@@ -5,9 +5,12 @@ share of nodes that change per sweep in the settled partial window for each vari
 With the summary of a power check on the final netlists, each variant also gets an estimate of
 its partial ratio: the tiles' gated trees and data of the partial run at the operating point are
 scaled by the variant's count of changed nodes, and the rest of the partial run is kept. The
-same summary gives the estimate for a band skip that closes a tile's root clock gate while its
-band is quiet (state zero, facing edge rows of the bands next to it zero, no energy binned): each
-tile's power falls to its blanked figure in the share of sweeps in which its band is quiet.
+same summary gives two estimates of a further gate. A band skip closes a tile's root clock gate
+while its band is quiet (state zero, facing edge rows of the bands next to it zero, no energy
+binned): each tile's power falls to its idle figure in the share of sweeps in which its band is
+quiet, and the band's state feeder stops reading. A column skip leaves out the columns whose
+sweep would write only zeros over zeros, each of which is taken to cost, above idle, what a
+column of a band that is quiet in every sweep costs today.
 """
 import re
 import sys
@@ -28,10 +31,11 @@ def read_run(path):
         fail(f"missing {path}")
     text = path.read_text()
     steps = {}
-    for match in re.finditer(r"^info: model step (\d+) nonzero (\d+) changed (\d+) hottest (\d+) quiet_bands ([01]{4})$",
-                             text, re.M):
-        step, nonzero, changed, hottest, quiet = match.groups()
-        steps[int(step)] = (int(nonzero), int(changed), int(hottest), quiet)
+    for match in re.finditer(r"^info: model step (\d+) nonzero (\d+) changed (\d+) hottest (\d+) quiet_bands ([01]{4})"
+                             r" quiet_columns (\d+) (\d+) (\d+) (\d+)$", text, re.M):
+        step, nonzero, changed, hottest, quiet = match.groups()[:5]
+        columns = [int(value) for value in match.groups()[5:]]
+        steps[int(step)] = (int(nonzero), int(changed), int(hottest), quiet, columns)
     if not steps:
         fail(f"{path} has no model trace")
     verdict = "PASS" if re.search(r"^BENCH PASS$", text, re.M) else "FAIL" if re.search(r"^BENCH FAIL$", text, re.M) else None
@@ -95,7 +99,8 @@ def main():
              "partial_k_s_half", "partial_k_s_double", "partial_k_r_1", "partial_k_r_2"]
     print("")
     print("Settled partial window (10 steps) of the reference model")
-    print(f"{'variant':20s} {'settled':>8s} {'nonzero':>8s} {'changed':>8s} {'share':>7s} {'quiet band-sweeps by band 0-3':>30s}  bench")
+    print(f"{'variant':20s} {'settled':>8s} {'nonzero':>8s} {'changed':>8s} {'share':>7s} {'quiet band-sweeps by band 0-3':>30s}"
+          f" {'quiet columns by band 0-3':>26s}  bench")
     figures = {}
     for name in names:
         run = read_run(out / f"{name}.log")
@@ -111,14 +116,15 @@ def main():
         changed = sum(value[1] for value in window) / len(window)
         # quiet_bands prints band 3 first
         quiet = [sum(value[3][BANDS - 1 - band] == "1" for value in window) / len(window) for band in range(BANDS)]
-        figures[name] = (changed, quiet)
+        columns = [sum(value[4][band] for value in window) / len(window) for band in range(BANDS)]
+        figures[name] = (changed, quiet, columns)
         note = run["verdict"] if not run["errors"] else f"{run['verdict']} ({run['errors'][0]})"
         print(f"{name:20s} {run['settled']:8d} {nonzero:8.1f} {changed:8.1f} {100 * changed / GRID_NODES:6.1f}% "
-              f"{' '.join(f'{100 * q:6.0f}%' for q in quiet):>30s}  {note}")
+              f"{' '.join(f'{100 * q:6.0f}%' for q in quiet):>30s} {' '.join(f'{c:6.1f}' for c in columns):>26s}  {note}")
 
     if len(sys.argv) == 3:
         runs, blocks = summary_blocks(sys.argv[2])
-        for run in ("workload", "partial", "blanked"):
+        for run in ("workload", "partial", "idle"):
             if run not in runs:
                 fail(f"{sys.argv[2]} has no {run} run")
         column = {run: 2 * index for index, run in enumerate(runs)}
@@ -144,21 +150,37 @@ def main():
             estimate = partial - tiles * (1.0 - figures[name][0] / base[0])
             print(f"  {name:20s} {100 * estimate / workload:5.1f}%")
 
-        # Band skip with the tile's root clock gate closed
+        # Further gates: each unit above its idle figure
         side = blocks["unit_side"]
         index = {run: position for position, run in enumerate(runs)}
-        saving = 0.0
-        for band in range(BANDS):
-            rows = [values for row, values in side.items() if row.startswith(f"u_tile{band}/")]
+
+        def unit_power(prefix, run):
+            rows = [values for row, values in side.items() if row == prefix or row.startswith(prefix + "/")]
             if not rows:
-                fail(f"{sys.argv[2]} has no units of u_tile{band}")
-            tile_partial = sum(float(values[index["partial"]]) for values in rows)
-            tile_blanked = sum(float(values[index["blanked"]]) for values in rows)
-            saving += base[1][band] * (tile_partial - tile_blanked)
-            print(f"  band {band}: quiet in {100 * base[1][band]:.0f}% of the window's sweeps, tile {tile_partial:.3f} mW "
-                  f"at partial load, {tile_blanked:.3f} mW blanked")
-        print(f"  band skip with the tile's root gate closed: saves {saving:.3f} mW, partial "
-              f"{100 * (partial - saving) / workload:.1f}% (measured {100 * partial / workload:.1f}%)")
+                fail(f"{sys.argv[2]} has no unit {prefix}")
+            return sum(float(values[index[run]]) for values in rows)
+
+        above = []
+        for band in range(BANDS):
+            tile_above = unit_power(f"u_tile{band}", "partial") - unit_power(f"u_tile{band}", "idle")
+            feeder_above = unit_power(f"g_state[{band}]", "partial") - unit_power(f"g_state[{band}]", "idle")
+            above.append(tile_above + feeder_above)
+            print(f"  band {band}: quiet in {100 * base[1][band]:.0f}% of the window's sweeps, {base[2][band]:.1f} of 32 columns"
+                  f" quiet; tile {tile_above:.3f} mW and state feeder {feeder_above:.3f} mW above idle")
+        band_saving = sum(base[1][band] * above[band] for band in range(BANDS))
+        print(f"  band skip (tile's root gate closed, no state reads): saves {band_saving:.3f} mW, partial "
+              f"{100 * (partial - band_saving) / workload:.1f}% (measured {100 * partial / workload:.1f}%)")
+
+        # A quiet column costs what a column of a band that is quiet in every sweep costs
+        quiet = [band for band in range(BANDS) if base[1][band] == 1.0]
+        if quiet:
+            per_column = sum(above[band] for band in quiet) / (32.0 * len(quiet))
+            columns = sum(base[2])
+            column_saving = columns * per_column
+            print(f"  column skip: {columns:.1f} quiet columns at {per_column:.4f} mW each (the quiet bands' cost per column)"
+                  f" save {column_saving:.3f} mW, partial {100 * (partial - column_saving) / workload:.1f}%")
+        else:
+            print("  column skip: no band is quiet in every sweep, so a quiet column's cost is not measured")
 
     print(f"CHECK operating-point {'PASS' if status == 0 else 'FAIL'}")
     sys.exit(status)

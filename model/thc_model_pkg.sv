@@ -127,6 +127,10 @@ package thc_model_pkg;
     // Bit b: before the last sweep, band b's state was zero, the facing edge rows of the bands
     // next to it were zero and no energy was binned into it. Only the power study reads it.
     logic [3:0] quiet_bands;
+    // Columns of each band whose sweep would only write zeros over zeros: the column and its
+    // two neighbours are zero over the band and the facing edge rows, and no energy was binned
+    // into the column. Only the power study reads it.
+    int quiet_columns [4];
     bit binned;
 
     function new();
@@ -148,6 +152,7 @@ package thc_model_pkg;
       changed = 0;
       changed_nodes = 0;
       quiet_bands = '0;
+      quiet_columns = '{default: 0};
       binned = 0;
     endfunction
 
@@ -189,6 +194,26 @@ package thc_model_pkg;
         end
         if (e[i][j] != 0) begin
           quiet_bands[i / 8] = 1'b0;
+        end
+      end
+      for (int band = 0; band < 4; band++) begin
+        quiet_columns[band] = 0;
+        for (int column = 0; column < GRID; column++) begin
+          bit quiet;
+          quiet = 1;
+          for (int row = 8 * band - 1; row <= 8 * band + 8; row++) begin
+            for (int near = column - 1; near <= column + 1; near++) begin
+              if (r_at(row, near) != 0 || s_at(row, near) != 0) begin
+                quiet = 0;
+              end
+            end
+            if (row >= 8 * band && row < 8 * band + 8 && e[row][column] != 0) begin
+              quiet = 0;
+            end
+          end
+          if (quiet) begin
+            quiet_columns[band]++;
+          end
         end
       end
       foreach (r[i, j]) begin
@@ -299,6 +324,7 @@ package thc_model_pkg;
       twin.changed = changed;
       twin.changed_nodes = changed_nodes;
       twin.quiet_bands = quiet_bands;
+      twin.quiet_columns = quiet_columns;
       twin.binned = binned;
       return twin;
     endfunction

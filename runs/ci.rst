@@ -59,6 +59,14 @@ Result
      - d9441ed
      - 6 min 36 s
      - pass
+   * - Same, with the operating point's checks, beside the release 1.1 run
+     - c8fa5b2
+     - 9 min 18 s
+     - pass
+   * - Same, with the new proofs and the candidate fix of case 24, beside the release 1.1 run
+     - 3cb11a4
+     - 10 min 41 s
+     - pass
 
 The top's mutants set the time. The first try failed: with the flow run at ``-j2``, ORFS ran
 its steps in parallel, so both ORFS calls now run with ``-j1``.

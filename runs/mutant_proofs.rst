@@ -61,7 +61,7 @@ more than 50), and no valid node during a compute reset.
      - In a running sweep the displacement feeder's last write is never seen before the state
        feeder's (sequencer, state feeder 0, tile 0's control, displacement feeder)
      - PASS by k-induction (z3, depth 2), about 10 s; PDR undecided after 15 min
-     - last state write at word 0: FAIL at step 63 (PDR)
+     - last state write at word 0: FAIL at step 61 to 63 (PDR)
 
 The halo proof settles case 17: the faulty design runs through the design's states, because its
 halo registers are the shadow and nothing else differs. Count and window settle case 18: the
@@ -107,7 +107,7 @@ cycles of the last) undecided after 5 minutes on the sequencer by itself. These 
 relations between counters that stopped the proof on the whole top. With the invariants that
 tie every valid flag and count to the sweep cycle and the step timer, k-induction on z3 at
 depth 2 proves it in about 10 seconds (``make proof-sweep-end``). Its bad input, a last state
-write at word 0, fails under PDR at step 63.
+write at word 0, fails under PDR at step 61 to 63.
 
 Without the invariants, PDR on the same pair had not converged when it was stopped at frame 49,
 and a miter of the tile against its mutant with free inputs was still open after 20 minutes.

@@ -835,9 +835,10 @@ module thc_tb;
         @(negedge clk);
         if (running && tracks.size() > 0 && tracks[0].step_count != traced) begin
           traced = tracks[0].step_count;
-          $display("info: model step %0d nonzero %0d changed %0d hottest %0d quiet_bands %b", traced - 1,
-                   tracks[0].nonzero_nodes(), tracks[0].model.changed_nodes, tracks[0].model.hottest(),
-                   tracks[0].model.quiet_bands);
+          $display("info: model step %0d nonzero %0d changed %0d hottest %0d quiet_bands %b quiet_columns %0d %0d %0d %0d",
+                   traced - 1, tracks[0].nonzero_nodes(), tracks[0].model.changed_nodes, tracks[0].model.hottest(),
+                   tracks[0].model.quiet_bands, tracks[0].model.quiet_columns[0], tracks[0].model.quiet_columns[1],
+                   tracks[0].model.quiet_columns[2], tracks[0].model.quiet_columns[3]);
         end
       end
     end
