@@ -241,8 +241,9 @@ correlation: top-final
 # The saturation bound of its shift, and the share of nodes that change per sweep in the settled
 # partial window at the point and with each uncertain coefficient halved and doubled, from the
 # reference model in RTL runs of the testbench. Once the power check has judged the final
-# netlists, its summary adds the partial ratio estimated for each variant and for a band skip.
-OPERATING_POINT_SUMMARY = $(wildcard $(POWER_BUILD)/final/summary.log)
+# netlists, its summary (kept also when the check fails) adds the partial ratio estimated for
+# each variant, for a band skip and for a column skip.
+OPERATING_POINT_SUMMARY = $(firstword $(wildcard $(POWER_BUILD)/final/summary.log $(POWER_BUILD)/final/summary.log.new))
 
 .PHONY: operating-point
 operating-point: $(POWER_BUILD)/rtl/sim/obj/power_tb
@@ -309,7 +310,8 @@ checks-bad: handoff-check-bad
 # no two makes ever run in the tile's folder. The power check's simulations are the longest part
 # after the top's flow, so they start first once the top's final database exists, each in a job
 # of its own (SIGNOFF_POWER_JOBS) beside the sign-off runs. The end lists the SHA-256 of the
-# final databases, layouts and hand-off views in build/signoff/sha256.txt.
+# final databases, layouts and hand-off views in build/signoff/sha256.txt, and for each GDS also
+# one with its header dates zeroed, since a GDS stores its write time.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_STATUS := $(SIGNOFF_OUT)/status
 OWN_CHECKS = check-flat-timing check-clock-gating check-xprop check-scan-shift check-topmetal2 \
@@ -372,7 +374,8 @@ signoff:
 		test "$$result" = PASS || status=1; \
 	done; \
 	if sha256sum $(SIGNOFF_HASHED) $$(find $(HANDOFF_DIR) -maxdepth 1 -type f \( -name '*.gds' -o -name '*.lef' \
-		-o -name '*.lib' -o -name '*.v' -o -name '*.spef' -o -name '*.sdc' \) | sort) > $(SIGNOFF_OUT)/sha256.txt; then \
+		-o -name '*.lib' -o -name '*.v' -o -name '*.spef' -o -name '*.sdc' \) | sort) > $(SIGNOFF_OUT)/sha256.txt \
+		&& python3 flow/gds_digest.py $(filter %.gds,$(SIGNOFF_HASHED)) $(HANDOFF_DIR)/thc_top.gds >> $(SIGNOFF_OUT)/sha256.txt; then \
 		echo "SHA-256 of the final databases, layouts and hand-off views: $(SIGNOFF_OUT)/sha256.txt"; \
 		cat $(SIGNOFF_OUT)/sha256.txt; \
 	else \

@@ -325,7 +325,9 @@ Inside the block the static IR drop from the TopMetal1 pins to any cell is held 
 2% in the top grid and 1% in the tiles. The drop in the chip grid comes on top of that.
 
 The three power figures cover the standard cells only, at full load, partial load and idle.
-They come from the project's own power check on the routed netlists at the typical corner.
+They hold at the operating point of the specification (section "Operating point": a_R = a_S =
+30, c = 120, k_R = 0, k_S = 120, shift 18, STEP = 320), and come from the project's own power
+check on the routed netlists at the typical corner.
 
 .. list-table::
    :header-rows: 1
@@ -335,26 +337,31 @@ They come from the project's own power check on the routed netlists at the typic
      - Of full load
      - Limit
    * - Full load (workload run)
-     - 179.1 mW
+     - 166.8 mW
      - 
      - 
    * - Idle, from reset
      - 19.7 mW
-     - 11.0%
+     - 11.8%
      - 15%
    * - Idle, after traffic (blanked run)
      - 18.6 mW
-     - 10.4%
+     - 11.2%
      - 15%
    * - Partial load, settled window
-     - 161.3 mW
-     - 90.1%
+     - 93.6 mW
+     - 56.1%
      - 55%
 
-These are from the release run of ``make signoff`` on top-flow-26 with tile-flow-7. The SRAMs add
-38.1 mW at full load. The partial-load figure misses its target: at the testbench's coefficients
-the heat of a quarter of the window spreads over the whole grid, so the sweep works as hard as at
-full load.
+The same check runs full and partial load at the testbench's high-diffusion set (a_R = 900,
+a_S = 700, c = 600, k_R = 30, k_S = 20, shift 17), which spreads heat about thirty times faster
+than the plate. There the full load draws 179.1 mW and partial load 161.3 mW,
+90.1% of it, because the heat of the quarter window reaches the whole grid and the sweep
+works about as hard as at full load. A coefficient set that spreads heat further than the
+operating point therefore costs partial-load power in the same way.
+
+These are from the release 1.1 run of ``make signoff`` on top-flow-26 with tile-flow-7. The
+SRAMs add 37.9 mW at full load.
 
 Scan
 ----
@@ -499,10 +506,15 @@ pending list of the sign-off configuration.
 Not run and not signed off
 --------------------------
 
-Both levels pass sign-off in the release run (tile-flow-7 and top-flow-26), but the block as a
-whole is not signed off, because two of the project's own checks miss. Partial-load power is
-90.1% of full load against 55%, and the Liberty views differ from the flat netlist at the ports
-as given under Accuracy of the Liberty views. The hand-off views come from the release run. The
-SRAMs are checked for DRC and LVS as the kit's black boxes. The power figures rest on the
-typical corner and on the SRAMs' typical model, so they are estimates. ``signoff run --release``
-was not run, because the power miss stands open.
+Both levels pass sign-off in the release 1.1 run (tile-flow-7 and top-flow-26), but the block
+as a whole is not signed off. Traffic that starts after skipped step starts is corrected
+wrongly: after a compute reset with the first shot 7 or more steps late, or after 232 to 486
+skipped steps, the grid is written two nodes out of place until the next compute reset (design
+review, case 24). Until a release fixes it, the chip should assert rst_n before shots resume
+after the beam has been blanked for more than about 0.5 ms, and send the first shot within six
+steps of a compute reset. Partial-load power at the testbench's high-diffusion set is
+90.1% of full load against 55%, and the Liberty views differ from the flat netlist at the
+ports as given under Accuracy of the Liberty views. The hand-off views come from the release
+run. The SRAMs are checked for DRC and LVS as the kit's black boxes. The power figures rest on
+the typical corner and on the SRAMs' typical model, so they are estimates.
+``signoff run --release`` was not run, because these items stand open.

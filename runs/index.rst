@@ -6,8 +6,8 @@ for hold, from the flow's own reports, except in runs whose stage names a sign-o
 they are sign-off's. Records: first synthesis and the tile count, tile placement and routing,
 top first placement, top scan, clock tree and routing, top clock skew trial, top after
 re-pipelining, first sign-off runs of both levels, flow against sign-off timing, antennas across the tile
-edges, top closure after top-flow-20 (with the timing ECO of top-flow-26), partial-load power, CI,
-release 1.0, mutant proofs and new tests. ``signoff.csv`` holds the figures that
+edges, top closure after top-flow-20 (with the timing ECO of top-flow-26), partial-load power
+(with the operating point), CI, release 1.0, mutant proofs and new tests, release 1.1. ``signoff.csv`` holds the figures that
 ``signoff run --record`` wrote for the layouts in the last rows.
 
 .. list-table::

@@ -188,3 +188,290 @@ the operand zero hold, the clocking of the delay line by pairs of positions with
 and the skip of unchanged bands or columns, which the model shows would never fire on the
 settled grid. What limits it is the load itself: at the testbench's coefficients the grid does
 not stay cold at partial load, so the sweep does the same work as at full load.
+
+Operating point
+---------------
+
+The three attempts above were judged at the testbench's coefficient set, a_R = 900, a_S = 700,
+c = 600, k_R = 30, k_S = 20, shift 17. That set was chosen to exercise the arithmetic, and it
+spreads heat about thirty times faster than the plate. The specification now states the set at
+which the power figures hold (section "Operating point"): a_R = a_S = 30 from the diffusivity
+of fused silica, the step and the node pitch, c = 120 and k_S = 120 from two layers of
+8.192 um, k_R = 0, and shift 18, the smallest shift at which no node saturates in the full-load
+workload (at shift 17 a node reaches 65535 in step 17). The old set keeps its place in every
+sign-off run of the testbench and, as the high-diffusion set, in the power check (runs
+hd_workload and hd_partial).
+
+At the operating point the heat of the partial load stays in its quarter of the window. The
+reference model gives, over the settled window of 10 steps (``make operating-point`` for the
+operating point, the same trace by hand for the other set):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set
+     - Window opens after step
+     - Nonzero nodes
+     - Nodes changed per sweep
+   * - Operating point
+     - 63
+     - 358.9
+     - 356.5 (34.8%)
+   * - High-diffusion set
+     - 123
+     - 995.1
+     - 929.8 (90.8%)
+
+Band 3 holds no heat in the settled window at the operating point, and bands 0 to 2 are never
+quiet. (The figure of 988 nonzero nodes given above for the high-diffusion set came from an
+earlier version of the partial run; the run now reports 995.1.)
+
+Results at both sets
+--------------------
+
+From the release 1.1 run of ``make signoff`` (top-flow-26 with tile-flow-7, typical corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Set
+     - Window
+     - Standard cells
+     - Ratio
+     - Limit
+   * - workload
+     - operating point
+     - 0.55 to 109.93 us
+     - 166.8 mW
+     - 
+     - 
+   * - idle (from reset)
+     - operating point
+     - 0.55 to 84.33 us
+     - 19.7 mW
+     - 11.8%
+     - 15%
+   * - blanked (after traffic)
+     - operating point
+     - 766.11 to 794.03 us
+     - 18.6 mW
+     - 11.2%
+     - 15%
+   * - partial (settled)
+     - operating point
+     - 147.11 to 170.43 us
+     - 93.6 mW
+     - 56.1%
+     - 55%
+   * - hd_workload
+     - high-diffusion
+     - 0.55 to 109.93 us
+     - 179.1 mW
+     - 
+     - 
+   * - hd_partial (settled)
+     - high-diffusion
+     - 286.73 to 310.05 us
+     - 161.3 mW
+     - 90.1%
+     - 55%
+
+The high-diffusion figures equal those of release 1.0, as they must, since the layouts and
+the runs are the same. The check ends with::
+
+   CHECK power FAIL blanked=11.2% idle=11.8% partial=56.1% hd_partial=90.1%
+
+By part of the clock network (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - workload
+     - idle
+     - blanked
+     - partial
+     - hd_workload
+     - hd_partial
+   * - Top, clock trunk
+     - 11.272
+     - 11.272
+     - 11.272
+     - 11.272
+     - 11.272
+     - 11.272
+   * - Top, clock gates
+     - 0.534
+     - 0.261
+     - 0.257
+     - 0.441
+     - 0.540
+     - 0.482
+   * - Top, gated trees
+     - 24.847
+     - 1.597
+     - 0.438
+     - 16.156
+     - 25.562
+     - 18.976
+   * - Top, data
+     - 16.157
+     - 0.872
+     - 0.879
+     - 10.999
+     - 18.159
+     - 11.850
+   * - Tiles, clock trunk
+     - 5.371
+     - 5.371
+     - 5.371
+     - 5.371
+     - 5.371
+     - 5.371
+   * - Tiles, clock gates
+     - 0.512
+     - 0.311
+     - 0.311
+     - 0.426
+     - 0.511
+     - 0.507
+   * - Tiles, gated trees
+     - 78.654
+     - 0.004
+     - 0.004
+     - 35.434
+     - 78.241
+     - 81.275
+   * - Tiles, data
+     - 29.470
+     - 0.061
+     - 0.076
+     - 13.498
+     - 39.428
+     - 31.585
+   * - Total
+     - 166.810
+     - 19.747
+     - 18.606
+     - 93.590
+     - 179.079
+     - 161.311
+
+At the operating point the tiles' gated trees and data fall to 45% of full load at partial
+load, against 104% and 80% at the high-diffusion set. The top's gated trees and data stay at
+65% to 68%, since the shot path runs at half rate and the state feeders read every word of
+every band. The ungated trunks, 16.6 mW, are 10% of full load at any load.
+
+Sensitivity
+-----------
+
+``make operating-point`` runs the partial load at the operating point with each uncertain
+coefficient halved and doubled (k_R, which is zero, at one and two LSBs), and estimates each
+partial ratio from the release run's breakdown: the tiles' gated trees and data of the partial
+run are scaled by the variant's count of changed nodes, and the rest is kept. At full load
+nearly every node changes at any of these sets, so the full-load figure is taken as it stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Window opens after step
+     - Nodes changed per sweep
+     - Partial ratio (estimate)
+   * - Operating point
+     - 63
+     - 356.5 (34.8%)
+     - 56.1% (measured)
+   * - a_R = a_S = 15
+     - 41
+     - 322.2 (31.5%)
+     - 53.3%
+   * - a_R = a_S = 60
+     - 43 (the count then moves from 366 to 386 in the window, which fails the run)
+     - 366.1 (35.8%)
+     - 56.9%
+   * - c = 60
+     - 60
+     - 357.4 (34.9%)
+     - 56.2%
+   * - c = 240
+     - 72
+     - 354.9 (34.7%)
+     - 56.0%
+   * - k_S = 60
+     - 63
+     - 357.8 (34.9%)
+     - 56.2%
+   * - k_S = 240
+     - 64
+     - 348.9 (34.1%)
+     - 55.5%
+   * - k_R = 1
+     - 63
+     - 356.4 (34.8%)
+     - 56.1%
+   * - k_R = 2
+     - 63
+     - 356.3 (34.8%)
+     - 56.1%
+
+The ratio depends little on c, k_R and k_S, because the heat stays in the quarter at all of
+them, and it stays within 53% to 57% over the whole range. Halving the diffusion keeps the heat
+closer still. Doubling it lets the nonzero count creep for longer than the testbench's settling
+rule allows, and the run fails its window check; its figures are taken over the window all the
+same. So the miss at the operating point does not hang on the uncertain assumptions.
+
+Next gating step
+----------------
+
+At the operating point partial load reads 56.1%, so one more gate is needed. The breakdown shows
+where the power goes: the tiles of bands 0 and 1 draw 72% of their full-load power with about
+60% of their columns warm, tile 2 40% and tile 3 9%. A band whose state is zero, whose
+neighbours' facing edge rows are zero and that has no energy binned could skip its sweep with
+its tile's root clock gate closed, and a column could be skipped on the same test. The reference
+model counts both in the settled partial window (``make operating-point``), and the estimate
+drops each skipped band or column to idle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Quiet in the window's sweeps
+     - Quiet columns (of 32)
+     - Tile above idle (mW)
+     - State feeder above idle (mW)
+   * - 0
+     - 0%
+     - 12.0
+     - 18.861
+     - 2.207
+   * - 1
+     - 0%
+     - 12.0
+     - 19.036
+     - 2.235
+   * - 2
+     - 0%
+     - 12.0
+     - 9.989
+     - 1.734
+   * - 3
+     - 100%
+     - 32.0
+     - 1.095
+     - 1.428
+
+A band skip that closes the tile's root clock gate and stops the band's state reads fires
+only for band 3 and saves about 2.5 mW, which gives 54.6%. A skip of quiet columns (a column
+whose sweep would write only zeros over zeros, because it and its two neighbours are zero over
+the band and the facing edge rows and no energy was binned into it) fires for columns 20 to 31
+of bands 0 to 2 as well, 68 band-columns in all. Taking each at what a column of the quiet band
+3 costs today (0.079 mW), it saves about 5.4 mW, which gives 52.9%. Both are estimates that
+assume a skipped column or band costs nothing above idle.
+
+Either would bring the partial ratio under 55% by the estimate, the column skip with a
+margin of about two points. Neither is built, because the RTL is frozen for this release, and
+the miss stays in the pending list. The column skip is the step that the data support: it
+needs the sequencer to skip the feed and write of quiet columns and the tile to hold its clock
+for them, and a later release should build it with the testbench locked.
