@@ -67,6 +67,10 @@ Result
      - 3cb11a4
      - 10 min 41 s
      - pass
+   * - Same, with the release 1.1 records, alone on the machine
+     - 3bfb221
+     - 8 min 26 s
+     - pass
 
 The top's mutants set the time. The first try failed: with the flow run at ``-j2``, ORFS ran
 its steps in parallel, so both ORFS calls now run with ``-j1``.

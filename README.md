@@ -163,8 +163,8 @@ strips and its own six scan chains are judged by `make signoff` only, which stil
 with the routed tile's views.
 
 `.ci/run` calls `make ci` with an empty HOME and needs the tools on PATH and `PDK_ROOT`. On a
-clean checkout of commit 3cb11a4 it took 10.7 minutes on this machine, beside the release 1.1 run, with the committed
-thread settings (run record "Landing checks in less time"). The top's mutants set the time.
+clean checkout of commit 3bfb221 it took 8.4 minutes on this machine, with the committed thread
+settings (run record "Landing checks in less time"). The top's mutants set the time.
 
 ## Building
 
