@@ -218,7 +218,7 @@ module thc_sweep_seq (
 
   thc_clock_gate u_gate_sweep (
     .clk(clk),
-    .enable(step_start | sweep_active),
+    .enable(run | sweep_active),
     .scan_en(scan_en),
     .gated_clk(sweep_clk)
   );
