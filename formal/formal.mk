@@ -40,9 +40,12 @@ proof-line-gate:
 	formal/prove.sh line_gate thc_tile_gate_props PROVE_LINE_GATE $(PROOF_TILE_RTL) $(PROOF_GATES)
 
 # The feed protocol at the top, which the tile proofs assume
+# PDR was still undecided after 45 minutes. With the sweep flags tied to the sweep counter and
+# the step register's range as invariants, k-induction on z3 proves it at depth 2.
 .PHONY: proof-top-protocol
+proofs: proof-top-protocol
 proof-top-protocol:
-	PROOF_TIMEOUT=$(or $(PROOF_TOP_TIMEOUT),3600) formal/prove.sh top_protocol thc_top_props "" \
+	PROOF_ENGINE="smtbmc z3" PROOF_DEPTH=2 formal/prove.sh top_protocol thc_top_props "" \
 	  $(filter-out rtl/thc_clock_gate.sv,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')) \
 	  formal/thc_feed_protocol.sv formal/thc_top_props.sv
 
@@ -138,3 +141,15 @@ proof-sweep-end-bad:
 	! cmp -s rtl/thc_state_feeder.sv $(PROOF_BAD)/sweep_end/thc_state_feeder.sv
 	PROOF_EXPECT=fail PROOF_TIMEOUT=900 formal/prove.sh sweep_end_bad thc_sweep_props "" \
 	  $(subst rtl/thc_state_feeder.sv,$(PROOF_BAD)/sweep_end/thc_state_feeder.sv,$(PROOF_SWEEP))
+
+# A sequencer whose state read strobe leaves reset asserted, so that a read comes with no sweep
+.PHONY: proof-top-protocol-bad
+proofs-bad: proof-top-protocol-bad
+proof-top-protocol-bad:
+	@mkdir -p $(PROOF_BAD)/top_protocol
+	sed "s/^      state_request <= 1'b0;/      state_request <= 1'b1;/" rtl/thc_sweep_seq.sv \
+	  > $(PROOF_BAD)/top_protocol/thc_sweep_seq.sv
+	! cmp -s rtl/thc_sweep_seq.sv $(PROOF_BAD)/top_protocol/thc_sweep_seq.sv
+	PROOF_EXPECT=fail PROOF_ENGINE="smtbmc z3" PROOF_DEPTH=2 formal/prove.sh top_protocol_bad thc_top_props "" \
+	  $(subst rtl/thc_sweep_seq.sv,$(PROOF_BAD)/top_protocol/thc_sweep_seq.sv,$(filter-out rtl/thc_clock_gate.sv,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))) \
+	  formal/thc_feed_protocol.sv formal/thc_top_props.sv

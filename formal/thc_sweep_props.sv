@@ -250,8 +250,9 @@ module thc_sweep_props
   // Invariants that make the proof inductive
   // A running sweep is in cycle 1 to 286 after its step start, and the step timer cannot
   // reach the next step start before cycle 319. From cycle 8 on, every valid flag and count
-  // follows the cycle. Before that, only a read request left over from a skipped step start
-  // can be in flight, and the feed protocol stops it before it reaches the results.
+  // follows the cycle. Before that, the invariants still allow a read request left over from a
+  // skipped step start, which the sequencer of release 1.1 could leave. The proof top_protocol
+  // shows that the sequencer leaves none now.
   logic [8:0] cycle;
   logic       early;
   logic       steady;
