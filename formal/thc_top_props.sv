@@ -88,10 +88,11 @@ module thc_top_props (
   // Sequencer, displacement feeder and monitor
   always_comb begin
     if (!sweep_active) begin
-      assert (~|{dut.state_request, dut.u_disp_feeder.gather_valid, dut.u_disp_feeder.pair_valid,
+      assert (~|{dut.energy_request, dut.state_request, dut.u_disp_feeder.gather_valid, dut.u_disp_feeder.pair_valid,
                  dut.u_disp_feeder.write_node, dut.disp_write_last});
       assert (!u_protocol.running & (u_protocol.row == '0));
     end else begin
+      assert (dut.energy_request == in_range(cycle, 6, 261));
       assert (dut.state_request == (!cycle[0] & in_range(cycle, 8, 262)));
       if (cycle >= 9'd8) begin
         assert (dut.state_word == 7'((cycle - 9'd8) >> 1));
