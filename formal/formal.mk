@@ -153,3 +153,34 @@ proof-top-protocol-bad:
 	PROOF_EXPECT=fail PROOF_ENGINE="smtbmc z3" PROOF_DEPTH=2 formal/prove.sh top_protocol_bad thc_top_props "" \
 	  $(subst rtl/thc_sweep_seq.sv,$(PROOF_BAD)/top_protocol/thc_sweep_seq.sv,$(filter-out rtl/thc_clock_gate.sv,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))) \
 	  formal/thc_feed_protocol.sv formal/thc_top_props.sv
+
+# Strobes of one tile against the node they serve, under the feed protocol
+PROOF_STROBE = formal/thc_feed_protocol.sv formal/thc_tile_strobe_props.sv
+
+.PHONY: proof-strobe proof-strobe-coef proof-strobe-halo-bad proof-strobe-coef-bad
+proofs: proof-strobe proof-strobe-coef
+proof-strobe:
+	PROOF_ENGINE="smtbmc z3" PROOF_DEPTH=2 formal/prove.sh strobe thc_tile_strobe_props "" \
+	  $(PROOF_TILE_RTL) $(PROOF_STROBE)
+
+proof-strobe-coef:
+	PROOF_ENGINE="smtbmc z3" PROOF_DEPTH=2 formal/prove.sh strobe_coef thc_tile_strobe_props PROVE_COEF \
+	  $(PROOF_TILE_RTL) $(PROOF_STROBE)
+
+# A halo load decoded on every shift, fill shifts included, and a coefficient gate that never
+# opens. Their traces are 16 and 41 cycles long, beyond the depth of the induction, so PDR runs them.
+proofs-bad: proof-strobe-halo-bad proof-strobe-coef-bad
+proof-strobe-halo-bad:
+	@mkdir -p $(PROOF_BAD)/strobe_halo
+	sed 's/assign halo_in_load = line_valid\[WINDOW-1\] & /assign halo_in_load = line_shift \& /' \
+	  rtl/thc_tile_control.sv > $(PROOF_BAD)/strobe_halo/thc_tile_control.sv
+	! cmp -s rtl/thc_tile_control.sv $(PROOF_BAD)/strobe_halo/thc_tile_control.sv
+	PROOF_EXPECT=fail PROOF_TIMEOUT=900 formal/prove.sh strobe_halo_bad thc_tile_strobe_props "" \
+	  $(subst rtl/thc_tile_control.sv,$(PROOF_BAD)/strobe_halo/thc_tile_control.sv,$(PROOF_TILE_RTL)) $(PROOF_STROBE)
+
+proof-strobe-coef-bad:
+	@mkdir -p $(PROOF_BAD)/strobe_coef
+	sed 's/    .enable(coef_load),/    .enable(1'"'"'b0),/' rtl/thc_tile.sv > $(PROOF_BAD)/strobe_coef/thc_tile.sv
+	! cmp -s rtl/thc_tile.sv $(PROOF_BAD)/strobe_coef/thc_tile.sv
+	PROOF_EXPECT=fail PROOF_TIMEOUT=900 formal/prove.sh strobe_coef_bad thc_tile_strobe_props PROVE_COEF \
+	  $(subst rtl/thc_tile.sv,$(PROOF_BAD)/strobe_coef/thc_tile.sv,$(PROOF_TILE_RTL)) $(PROOF_STROBE)
