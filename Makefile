@@ -165,11 +165,10 @@ ci-model:
 	$(MAKE) --no-print-directory operating-point
 	$(MAKE) --no-print-directory operating-point-bad
 
-# The mutant proofs with their bad inputs, the feed protocol that they assume, and the candidate
-# fix for traffic after skipped step starts. check-late-start itself fails on the released RTL
-# and runs in make checks and make signoff.
+# The mutant proofs with their bad inputs, the feed protocol that they assume, and traffic after
+# skipped step starts
 ci-proofs:
-	$(MAKE) --no-print-directory proofs proofs-bad check-feed-protocol check-late-start-candidate
+	$(MAKE) --no-print-directory proofs proofs-bad check-feed-protocol check-late-start
 
 ci-signoff: ci-signoff-top ci-signoff-tile
 

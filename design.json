@@ -71,11 +71,11 @@
       "+test=ahb",
       "+test=edges",
       "+test=gaps",
-      "+test=cold",
-      "+test=decay",
+      "+test=cooling",
       "+test=residue",
       "+test=resets",
-      "+test=crossing"
+      "+test=crossing",
+      "+test=late_start"
     ]
   },
   "spec": "doc/specification.rst",

@@ -134,20 +134,9 @@ check-feed-protocol-bad:
 	  [ $$status -ne 0 ] && grep -q 'breaks the protocol' $(CHECKS_BAD)/feed_protocol/check.log
 
 # Traffic after skipped step starts
-# The testbench's run late_start is not among the twelve runs of sign-off. It fails on the RTL as
-# it stands (design review, case 24), with the feed protocol monitor bound in as above. The
-# candidate fix opens the sweep counter's clock gate only for a sweep that runs, and on a copy it
-# must pass late_start and the twelve runs without a break.
-.PHONY: check-late-start check-late-start-candidate
+# The testbench's run late_start alone, all its cases, with the feed protocol monitor bound in
+# (design review, case 24)
+.PHONY: check-late-start
 check-late-start:
 	FEED_BUILD=build/checks/late_start FEED_CHECK=late_start FEED_TESTS=+test=late_start \
 	  checks/feed_protocol.sh
-
-check-late-start-candidate:
-	@mkdir -p build/checks/late_start_candidate
-	sed 's/\.enable(step_start | sweep_active),/.enable(run | sweep_active),/' rtl/thc_sweep_seq.sv \
-	  > build/checks/late_start_candidate/thc_sweep_seq.sv
-	! cmp -s rtl/thc_sweep_seq.sv build/checks/late_start_candidate/thc_sweep_seq.sv
-	FEED_BUILD=build/checks/late_start_candidate/build FEED_CHECK=late_start_candidate \
-	  FEED_TESTS="+test=late_start $$(python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')" \
-	  checks/feed_protocol.sh build/checks/late_start_candidate/thc_sweep_seq.sv

@@ -1282,9 +1282,80 @@ module thc_tb;
   endtask
 
   // Traffic that begins only after some skipped step starts
-  // After a compute reset the grid is cold and every step start is skipped until energy
-  // arrives. The first sweep then follows 4 to 11 skipped step starts.
+  // Each case starts from a compute reset, after which the grid is cold and every step start
+  // is skipped until energy arrives. A step case (stepN) offers its first shot in step N, so
+  // the first sweep follows N + 1 skipped step starts. A resume case (resumeN) runs one sweep,
+  // which ends at count 286, and resumes traffic after N skipped step starts.
+  // The cases aim at a sweep counter that runs on at skipped step starts. The next sweep would
+  // then keep a state read strobe from the last of them when that count is odd and within 7 to
+  // 262, modulo 512. This is step 7, 9, 11 and so on, and a resume after an odd count from 233
+  // to 487. The default runs steps 4 to 11 and both edges of the resume window.
+  string late_case = "all";
+  string late_cases [$];
+
+  function automatic void late_case_list();
+    late_cases.delete();
+    if (late_case == "all") begin
+      for (int idle = 4; idle <= 11; idle++) begin
+        late_cases.push_back($sformatf("step%0d", idle));
+      end
+      late_cases.push_back("resume233");
+      late_cases.push_back("resume487");
+    end else begin
+      late_cases.push_back(late_case);
+    end
+  endfunction
+
+  // Steps that the cases take, for the watchdog
+  function automatic int late_steps();
+    int count;
+    int total;
+    total = 0;
+    foreach (late_cases[n]) begin
+      if ($sscanf(late_cases[n], "step%d", count) == 1) begin
+        total += count + 12;
+      end else if ($sscanf(late_cases[n], "resume%d", count) == 1) begin
+        total += count + 15;
+      end
+    end
+    return total;
+  endfunction
+
+  task automatic late_first_shot(int idle);
+    wait_steps(idle);
+    source_full(1);
+    wait_steps(8);
+    source_off();
+    wait_steps(2);
+    check_status();
+  endtask
+
+  // A shot with no dose in step 1 makes the sweep of step 2 run over a grid that stays cold,
+  // so every later step start is skipped until the traffic.
+  task automatic late_resume(int skipped);
+    int sweep;
+    wait_steps(1);
+    send_shot(make_shot(16 * 32768, 16 * 32768, 100, 100, 0), cycle + 20);
+    wait_steps(1);
+    wait_steps(skipped);
+    check_status();
+
+    // The window edges hold only for a sweep that ends at count 286
+    check_sweep(sweep);
+    if (sweep != 286) begin
+      fail($sformatf("SWEEP %0d after the sweep before the resume, the resume cases assume 286", sweep));
+    end
+
+    source_full(1);
+    wait_steps(8);
+    source_off();
+    wait_steps(2);
+    check_status();
+    check_sweep(sweep);
+  endtask
+
   task automatic run_late_start();
+    int count;
     hot_spots_on_band_edges();
     source.hot_percent = 50;
     source.edge_percent = 5;
@@ -1295,16 +1366,20 @@ module thc_tb;
     source.d_lo = 16;
     source.d_hi = 255;
     start_run(make_set(900, 700, 600, 30, 20, 4095, 320, 17));
-    for (int idle = 4; idle <= 11; idle++) begin
-      wait_steps(idle);
-      source_full(1);
-      wait_steps(8);
-      source_off();
-      wait_steps(2);
-      check_status();
-      wait_cycles($urandom_range(200));
-      compute_reset(8);
-      wait_running();
+    foreach (late_cases[n]) begin
+      if (n > 0) begin
+        wait_cycles($urandom_range(200));
+        compute_reset(8);
+        wait_running();
+      end
+      $display("info: late_start case %s", late_cases[n]);
+      if ($sscanf(late_cases[n], "step%d", count) == 1) begin
+        late_first_shot(count);
+      end else if ($sscanf(late_cases[n], "resume%d", count) == 1) begin
+        late_resume(count);
+      end else begin
+        fail($sformatf("unknown late_start case %s", late_cases[n]));
+      end
     end
     wait_steps(2);
   endtask
@@ -2277,6 +2352,7 @@ module thc_tb;
     void'($value$plusargs("partial_window=%d", partial_window));
     void'($value$plusargs("steady_limit=%d", steady_limit));
     void'($value$plusargs("power_set=%s", power_set));
+    void'($value$plusargs("late_case=%s", late_case));
     if (power_set != "high_diffusion" && power_set != "operating") begin
       fail($sformatf("unknown power set %s", power_set));
     end
@@ -2289,6 +2365,9 @@ module thc_tb;
       watchdog_ns = 1.0e5 + 4.0e3 * (settle_limit + partial_window);
     end else if (test_name == "blanked") begin
       watchdog_ns = 1.0e5 + 4.0e3 * (TRAFFIC_STEPS + steady_limit + BLANKED_WINDOW);
+    end else if (test_name == "late_start") begin
+      late_case_list();
+      watchdog_ns = 1.0e5 + 4.0e3 * late_steps();
     end
     $display("info: test %s, seed %0d, clk period %0.3f ns, power set %s", test_name, seed, clk_period, power_set);
     case (test_name)
@@ -2301,6 +2380,10 @@ module thc_tb;
       "gaps": run_gaps();
       "cold": run_cold();
       "decay": run_decay();
+      "cooling": begin
+        run_cold();
+        run_decay();
+      end
       "residue": run_residue();
       "resets": run_resets();
       "crossing": run_crossing();
