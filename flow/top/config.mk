@@ -103,10 +103,9 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Timing ECO
 # After routing, timing is repaired on the extracted parasitics (flow/top/eco.tcl), in up to
-# three rounds of repair and routing. The setup margin covers the rerouting of every net along
+# three rounds of repair and routing (TOP_ECO_ROUNDS in flow/top/top.mk). The setup margin covers the rerouting of every net along
 # its global route. A clock leaf whose registers see more than 0.17 ns of slew at slow (about
 # 0.14 ns at typical, against sign-off's 150 ps) gets a buffer beside them.
 export ECO_SETUP_MARGIN = 0.1
 export ECO_HOLD_MARGIN = 0.02
 export ECO_CLOCK_SLEW = 0.17
-export ECO_ROUNDS = 3

@@ -1,18 +1,26 @@
-# Timing ECO on the routed top
+# Timing ECO on the routed top, one round
 # The flow repairs against estimates at nominal capacitance, which read some long nets across the
 # SRAM rows as met that sign-off misses. Here timing is repaired on the extracted parasitics at
-# sign-off's capacitance scale, the signal nets are routed again along their global routes, and
-# the round is repeated until the extracted timing meets.
+# sign-off's capacitance scale and the signal nets are routed again along their global routes.
+# The make recipe repeats the round until the extracted timing meets.
+# Each round runs in a session of its own and starts from the database of the round before. In one
+# session a second round stopped in repair_timing with EST-0104 (inconsistent parasitics state),
+# after the detailed routing and antenna repair of the first.
+set round $::env(ECO_ROUND)
+set result $::env(RESULTS_DIR)/5_4_eco.odb
+set met_file $::env(RESULTS_DIR)/5_4_eco.met
+file delete $met_file
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design [expr {$round == 1 ? "5_route.odb" : "5_4_eco.odb"}] 5_route.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set spef $::env(RESULTS_DIR)/5_4_eco.spef
 
 # The database is written before each extraction, since extract_parasitics drops the router's
 # patches (minimum-area fills), and every round routes all signal nets again.
-set result $::env(RESULTS_DIR)/5_4_eco.odb
-orfs_write_db $result
+if {$round == 1} {
+  orfs_write_db $result
+}
 
 # Changed nets are estimated from their global routes at sign-off's scale, the rest extracted.
 set ::layer_rc_scales $::env(ECO_CAP_SCALES)
@@ -65,7 +73,7 @@ proc met {block} {
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
 read_extracted $spef
-for {set round 1} {$round <= $::env(ECO_ROUNDS) && ![met $block]} {incr round} {
+if {![met $block]} {
   puts "ECO round $round"
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
@@ -130,12 +138,15 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && ![met $block]} {incr round} {
   read_extracted $spef
 }
 
-puts "After the ECO"
+puts "After ECO round $round"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 foreach leaf [slow_leaves $block] {
   puts [format "Clock leaf still slow: %s at %.3f ns" [lindex $leaf 0] [lindex $leaf 1]]
+}
+if {[met $block]} {
+  close [open $met_file w]
 }
 
 # Routing checks

@@ -42,7 +42,7 @@ TOP_place_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_SDC) $(TOP_CONFIG) $(TOP
 TOP_cts_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_CONFIG) $(addprefix $(TOP_HOOKS)/,pre_cts.tcl post_cts.tcl)
 TOP_grt_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_SDC) $(TOP_CONFIG) $(addprefix $(TOP_HOOKS)/,antenna_diodes.tcl fastroute.tcl)
 TOP_route_INPUTS = $(TOP_RESULTS)/5_1_grt.odb $(TOP_SDC) $(TOP_CONFIG)
-TOP_eco_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_CONFIG) $(TOP_HOOKS)/eco.tcl \
+TOP_eco_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_CONFIG) $(TOP_HOOKS)/eco.tcl $(TOP_HOOKS)/top.mk \
   $(TOP_ROOT)/flow/layer_rc.tcl $(filter %.lib,$(TILE_VIEW_FILES))
 TOP_final_INPUTS = $(TOP_RESULTS)/5_4_eco.odb $(TOP_CONFIG)
 
@@ -92,11 +92,17 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.hash
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Timing ECO on the routed database, at sign-off's capacitance scale (see below)
-# The script writes its database before the last checks, so a failed run removes it.
+# The script writes its database before the last checks, so a failed round removes it. Each round
+# is a session of its own, and the rounds stop once the extracted timing meets.
+TOP_ECO_ROUNDS = 3
+
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_STAMPS)/eco.hash
-	rm -f $@
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_CAP_SCALES="slow $(TOP_SPEF_SCALE_slow) fast $(TOP_SPEF_SCALE_fast)" || { rm -f $@; exit 1; }
+	rm -f $@ $(TOP_RESULTS)/5_4_eco.met
+	for round in $$(seq 1 $(TOP_ECO_ROUNDS)); do \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_round$$round ECO_ROUND=$$round \
+	    ECO_CAP_SCALES="slow $(TOP_SPEF_SCALE_slow) fast $(TOP_SPEF_SCALE_fast)" || { rm -f $@; exit 1; }; \
+	  [ ! -f $(TOP_RESULTS)/5_4_eco.met ] || break; \
+	done
 	test -s $@
 
 # The ECO's database stands in for the flow's fill step, which adds nothing on this design.
