@@ -2,10 +2,8 @@
 # The flow repairs against estimates at nominal capacitance, which read some long nets across the
 # SRAM rows as met that sign-off misses. Here timing is repaired on the extracted parasitics at
 # sign-off's capacitance scale and the signal nets are routed again along their global routes.
-# The make recipe repeats the round until the extracted timing meets.
-# Each round runs in a session of its own and starts from the database of the round before. In one
-# session a second round stopped in repair_timing with EST-0104 (inconsistent parasitics state),
-# after the detailed routing and antenna repair of the first.
+# The make recipe repeats the round until the extracted timing meets, each round in a session of
+# its own that starts from the database of the round before.
 set round $::env(ECO_ROUND)
 set result $::env(RESULTS_DIR)/5_4_eco.odb
 set met_file $::env(RESULTS_DIR)/5_4_eco.met
@@ -22,13 +20,19 @@ if {$round == 1} {
   orfs_write_db $result
 }
 
-# Changed nets are estimated from their global routes at sign-off's scale, the rest extracted.
+# In the first round, changed nets are estimated from their global routes at sign-off's scale and
+# the rest extracted. A later round starts from a database that this script routed, where any
+# estimate_parasitics, from placement or global routes, stopped repair_timing with EST-0104
+# (inconsistent parasitics state). A later round therefore repairs on the extracted parasitics
+# alone, and its own extraction at the end judges it.
 set ::layer_rc_scales $::env(ECO_CAP_SCALES)
 source $::env(LAYER_PARASITICS_FILE)
 define_process_corner -ext_model_index 0 X
 
-proc read_extracted {spef} {
-  estimate_parasitics -global_routing
+proc read_extracted {spef estimate} {
+  if {$estimate} {
+    estimate_parasitics -global_routing
+  }
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   foreach {corner scale} $::env(ECO_CAP_SCALES) {
@@ -72,7 +76,7 @@ proc met {block} {
 }
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
-read_extracted $spef
+read_extracted $spef [expr {$round == 1}]
 if {![met $block]} {
   puts "ECO round $round"
   report_worst_slack -max -digits 3
@@ -135,7 +139,7 @@ if {![met $block]} {
   filler_placement $::env(FILL_CELLS)
   global_connect
   orfs_write_db $result
-  read_extracted $spef
+  read_extracted $spef 0
 }
 
 puts "After ECO round $round"
