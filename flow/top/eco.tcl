@@ -1,9 +1,12 @@
-# Timing ECO on the routed top, one round
+# Timing ECO on the routed top, one session
 # The flow repairs against estimates at nominal capacitance, which read some long nets across the
 # SRAM rows as met that sign-off misses. Here timing is repaired on the extracted parasitics at
 # sign-off's capacitance scale and the signal nets are routed again along their global routes.
-# The make recipe repeats the round until the extracted timing meets, each round in a session of
-# its own that starts from the database of the round before.
+# Each session loads the database of the round before, extracts it and stops if timing meets, or
+# else runs one round and writes the database for the next session to judge. The make recipe runs
+# up to ECO_ROUNDS rounds and one more session to judge the last. A session extracts only at its
+# start: an extraction after a round's routing, in the session that had read the round's first
+# parasitics, ended the session without a message.
 set round $::env(ECO_ROUND)
 set result $::env(RESULTS_DIR)/5_4_eco.odb
 set met_file $::env(RESULTS_DIR)/5_4_eco.met
@@ -24,7 +27,7 @@ if {$round == 1} {
 # the rest extracted. A later round starts from a database that this script routed, where any
 # estimate_parasitics, from placement or global routes, stopped repair_timing with EST-0104
 # (inconsistent parasitics state). A later round therefore repairs on the extracted parasitics
-# alone, and its own extraction at the end judges it.
+# alone, and the next session's extraction judges it.
 set ::layer_rc_scales $::env(ECO_CAP_SCALES)
 source $::env(LAYER_PARASITICS_FILE)
 define_process_corner -ext_model_index 0 X
@@ -77,11 +80,19 @@ proc met {block} {
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
 read_extracted $spef [expr {$round == 1}]
-if {![met $block]} {
+puts "ECO session $round, extracted timing"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+foreach leaf [slow_leaves $block] {
+  puts [format "Clock leaf slow: %s at %.3f ns" [lindex $leaf 0] [lindex $leaf 1]]
+}
+if {[met $block]} {
+  close [open $met_file w]
+} elseif {$round > $::env(ECO_ROUNDS)} {
+  puts "ECO: timing not met after $::env(ECO_ROUNDS) rounds"
+} else {
   puts "ECO round $round"
-  report_worst_slack -max -digits 3
-  report_worst_slack -min -digits 3
-  report_tns -digits 3
 
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -139,18 +150,6 @@ if {![met $block]} {
   filler_placement $::env(FILL_CELLS)
   global_connect
   orfs_write_db $result
-  read_extracted $spef 0
-}
-
-puts "After ECO round $round"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
-foreach leaf [slow_leaves $block] {
-  puts [format "Clock leaf still slow: %s at %.3f ns" [lindex $leaf 0] [lindex $leaf 1]]
-}
-if {[met $block]} {
-  close [open $met_file w]
 }
 
 # Routing checks

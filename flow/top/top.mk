@@ -92,14 +92,15 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.hash
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Timing ECO on the routed database, at sign-off's capacitance scale (see below)
-# The script writes its database before the last checks, so a failed round removes it. Each round
-# is a session of its own, and the rounds stop once the extracted timing meets.
+# The script writes its database before the last checks, so a failed session removes it. Each
+# round is a session of its own, and one more session judges the last round.
 TOP_ECO_ROUNDS = 3
 
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_STAMPS)/eco.hash
 	rm -f $@ $(TOP_RESULTS)/5_4_eco.met
-	for round in $$(seq 1 $(TOP_ECO_ROUNDS)); do \
-	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_round$$round ECO_ROUND=$$round \
+	for round in $$(seq 1 $$(($(TOP_ECO_ROUNDS) + 1))); do \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round \
+	    ECO_ROUND=$$round ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
 	    ECO_CAP_SCALES="slow $(TOP_SPEF_SCALE_slow) fast $(TOP_SPEF_SCALE_fast)" || { rm -f $@; exit 1; }; \
 	  [ ! -f $(TOP_RESULTS)/5_4_eco.met ] || break; \
 	done
