@@ -119,7 +119,28 @@ if {[met $block]} {
 
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
   repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-  detailed_placement
+
+  # A cell that the repair sized up keeps its place, and its neighbours make room. Left free, the
+  # legalizer moved a sized-up gate on the worst path 57 um out of a packed region beside the
+  # state feeders, and the detour cost more than the repair had won.
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  if {[catch {detailed_placement} message]} {
+    puts "Legalization around [llength $held] sized-up cells failed ($message), so they move too"
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
+    }
+    detailed_placement
+  }
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
   check_placement -verbose
 
   set changed 0

@@ -94,7 +94,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.hash
 # Timing ECO on the routed database, at sign-off's capacitance scale (see below)
 # The script writes its database before the last checks, so a failed session removes it. Each
 # round is a session of its own, and one more session judges the last round.
-TOP_ECO_ROUNDS = 3
+TOP_ECO_ROUNDS = 4
 
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_STAMPS)/eco.hash
 	rm -f $@ $(TOP_RESULTS)/5_4_eco.met
