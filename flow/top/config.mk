@@ -104,11 +104,9 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # Timing ECO
 # After routing, timing is repaired on the extracted parasitics (flow/top/eco.tcl), in up to
 # four rounds of repair and routing (TOP_ECO_ROUNDS in flow/top/top.mk). The setup margin covers
-# the rerouting of every net along its global route: on the state feeder's clock-gate enable,
-# the extracted slack after a round came out 0.12 to 0.14 ns below what the repair had reached,
-# so a margin of 0.1 ns left it short in every round. A clock leaf whose registers see more than
+# the rerouting of every net along its global route. A clock leaf whose registers see more than
 # 0.17 ns of slew at slow (about 0.14 ns at typical, against sign-off's 150 ps) gets a buffer
 # beside them.
-export ECO_SETUP_MARGIN = 0.25
+export ECO_SETUP_MARGIN = 0.1
 export ECO_HOLD_MARGIN = 0.02
 export ECO_CLOCK_SLEW = 0.17

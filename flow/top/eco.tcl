@@ -117,7 +117,15 @@ if {[met $block]} {
     puts [format "%s: %d loads at up to %.3f ns, buffered at their centroid" $name [llength $loads] $worst]
   }
 
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  # No pin swaps. After a swap the net's extracted parasitics still end at the old pin, which we
+  # take to be why each round's repair read 0.12 to 0.14 ns better than its routed result. A
+  # later round has no global-route estimates, and rebuffering there stopped with RSZ-0074, so
+  # it only resizes.
+  set setup_args [list -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap]
+  if {$round > 1} {
+    lappend setup_args -skip_buffering
+  }
+  repair_timing -setup {*}$setup_args -verbose
   repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
   # A cell that the repair sized up keeps its place, and its neighbours make room. Left free, the
