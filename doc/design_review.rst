@@ -6,14 +6,15 @@ any design work by reviewers who had no part in it. They worked concrete cases t
 ordinary traffic to limits, errors and mode changes, recomputed its budgets, and reported only
 faults that they could show with a failing case. The plan was then fixed, and the table below
 keeps the result. Cases 11 to 16 were found later by reading the plan, cases 17 to 23 by the
-mutation analysis and the power work, and case 24 by the harness of a mutant proof. Case 24 is
-an open fault of the released RTL.
+mutation analysis and the power work, and case 24 by the harness of a mutant proof. Case 24 was
+a fault of releases 1.0 and 1.1 and is fixed in release 1.2.
 
 Every case names the testbench run or flow run that covers it. The testbench runs are workload,
-idle, partial, step320, ahb, resets, edges, gaps, cold, decay, residue and crossing, and the
-power check also runs blanked (workload traffic, then the beam blanked until the steady skip
-holds). Run late_start (traffic after 4 to 11 skipped step starts) is not among sign-off's
-twelve and runs in ``make check-late-start``. The flow runs are the
+idle, partial, step320, ahb, edges, gaps, cooling, residue, resets, crossing and late_start, and
+the power check also runs blanked (workload traffic, then the beam blanked until the steady skip
+holds). Run cooling runs the tests cold and decay one after the other, which the cases below
+name on their own. Run late_start sends its first traffic after 5 to 12 skipped step starts
+from a compute reset, and resumes traffic after 233 and 487 skipped step starts. The flow runs are the
 first top placement (utilization by strip and global-route overflow) and the floorplan check
 (pin sides, channels and macro orientation).
 
@@ -182,8 +183,8 @@ first top placement (utilization by strip and global-route overflow) and the flo
        registers loaded by the faulty strobe equals them in every cycle, so the faulty design
        passes through the design's states. With the shadow on tile 2 the proof fails, as the
        fault there shows. The protocol holds in all twelve testbench runs (feed protocol
-       check) but is not proved for the whole top. Testbench run workload covers the fault in
-       tiles 0 to 2
+       check) and is proved for the whole top since release 1.2 (proof top_protocol).
+       Testbench run workload covers the fault in tiles 0 to 2
    * - 18
      - The window count of tile 2 loses its reset (mutant u_tile2.u_control.window_index never
        reset), so a compute reset in mid-sweep leaves it at a stale value. It survived the
@@ -274,8 +275,9 @@ first top placement (utilization by strip and global-route overflow) and the flo
        shift would load). Proof line_gate under the protocol (no valid window or centre reads a
        position that the open gate can change). Proof sweep_end for write_last of state
        feeder 0 (the displacement feeder's last write is never seen before the state feeder's,
-       by k-induction). The protocol does not hold after skipped step starts (case 24), so the
-       proofs that assume it cover only the sweeps that case 24 leaves alone
+       by k-induction). Up to release 1.1 the protocol did not hold after skipped step starts
+       (case 24), so these proofs covered only the sweeps that case 24 left alone. With the fix
+       of release 1.2 the protocol holds on the whole top (proof top_protocol)
    * - 24
      - A sweep that follows skipped step starts begins with a stale read. The sweep counter's
        clock gate opens at every step start, so a skipped one advances the counter and decodes
@@ -286,16 +288,21 @@ first top placement (utilization by strip and global-route overflow) and the flo
        then stay two nodes out of place until the next compute reset, and corrected shots leave
        one LSB or more away from the specification's. After a sweep the counter stands near 287
        and wraps after 225 skipped step starts, so shots that resume after 232 to 486 skipped
-       steps (about 0.5 to 1.1 ms of blanked beam) hit the same case at every other step. None
-       of the twelve runs of sign-off reaches it.
+       steps (about 0.5 to 1.1 ms of blanked beam) hit the same case. Only a state read strobe
+       does harm, and it is decoded only at odd counts, so the fault needs an odd number of
+       skipped step starts: the first shot in step 7, 9 or 11 after a compute reset, or a
+       resume after an odd count from 233 to 487. None of the twelve runs of release 1.1
+       reached it.
      - serious
-     - Open: the RTL is frozen for release 1.1. The candidate fix opens the sweep counter's
-       clock gate only for a sweep that runs (run | sweep_active in place of step_start |
-       sweep_active). On a copy of the RTL it passes late_start and the twelve runs with no
-       break of the feed protocol (``make check-late-start-candidate``). It changes the top's
-       netlist, so it needs a release of its own.
-     - Testbench run late_start in ``make check-late-start``, which fails on the released RTL
-       with protocol breaks at tiles 0 to 2 and corrected shots one LSB off
+     - Fixed in release 1.2. The sweep counter's clock gate opens only for a sweep that runs
+       (run | sweep_active in place of step_start | sweep_active), so a skipped step start
+       leaves the counter and the strobes alone. The other clock-gate enables and decodes were
+       read for the same kind of fault and none was found (run record "Clock-gate enables and
+       decodes after case 24").
+     - Testbench run late_start, one of the twelve since release 1.2: on the sequencer of
+       release 1.1 its cases step7, resume233 and resume487 fail with corrections one LSB off
+       and breaks of the feed protocol, and step6 passes. All pass on the fix. Proof
+       top_protocol keeps both read strobes clear between sweeps
 
 Budgets that held
 -----------------
@@ -322,12 +329,15 @@ These were found by reasoning or by probes and have no fix yet.
   arrives. It has not been simulated.
 - A tile's clock pins arrive at slightly different times after routing, so the halo path from
   tile 1 to tile 2 is the worst hold path in flat timing. Only the flat check sees it.
-- The proofs for cases 17 and 18 assume the tile feed protocol at tiles 2 and 3 (whole
-  columns in consecutive cycles from a first node, at least 12 idle cycles between sweeps, the
-  same flags at every tile). The feed protocol check finds no break in the twelve testbench
-  runs, but the property is not proved for the whole top: PDR on the top with both clocks was
-  still undecided after 45 minutes. The design breaks it after skipped step starts (case 24),
-  which run late_start shows.
+- The proofs of the tile assume the tile feed protocol (whole columns in consecutive cycles
+  from a first node, at least 12 idle cycles between sweeps, the same flags at every tile).
+  Proof top_protocol shows it on the whole top by k-induction, but with the SRAMs as free
+  inputs, scan off, and every register starting at zero in the base case, so registers without
+  a reset are not covered at random power-up values.
+- In thc_cfg_sync, need and acknowledge change on the same clk edge but cross in separate
+  synchronizers. If they resolve one hclk cycle apart, the fabric side can load a second copy of
+  the same set, which at most runs one sweep that the steady skip would have skipped. This was
+  argued and has not been simulated.
 - Partial-load power follows the spread of heat, not the shot rate. At the high-diffusion set
   the heat of a quarter of the window spreads over the whole grid, about 995 of 1,024 nodes
   are nonzero in the settled window, and the sweep costs about as much at partial load as at
@@ -351,3 +361,8 @@ These were found by reasoning or by probes and have no fix yet.
 - The timing ECO routes every signal net of the top again, because the router cannot read back
   some of its own wires at the tile and die pins (DRT-1010). Each round therefore costs a full
   detailed route.
+- Only the first ECO round estimates the nets that it changes. On a database that the ECO has
+  routed, any estimate_parasitics stops repair_timing with EST-0104, so a later round repairs
+  on the extracted parasitics alone and is judged only by the extraction of the next session.
+  Each session extracts only once, at its start, because an extraction after a round's routing
+  in the same session ended it without a message.

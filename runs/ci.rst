@@ -71,6 +71,14 @@ Result
      - 3bfb221
      - 8 min 26 s
      - pass
+   * - Same, with run late_start among the twelve, its boundary cases and proof top_protocol, beside a top ECO run
+     - 3e03504
+     - 12 min 5 s
+     - pass
+   * - Same, with the new ECO stage and the tile strobe proofs, at nice 19 beside the release 1.2 run
+     - 6c971af
+     - 20 min 48 s
+     - pass
 
 The top's mutants set the time. The first try failed: with the flow run at ``-j2``, ORFS ran
 its steps in parallel, so both ORFS calls now run with ``-j1``.

@@ -7,7 +7,8 @@ they are sign-off's. Records: first synthesis and the tile count, tile placement
 top first placement, top scan, clock tree and routing, top clock skew trial, top after
 re-pipelining, first sign-off runs of both levels, flow against sign-off timing, antennas across the tile
 edges, top closure after top-flow-20 (with the timing ECO of top-flow-26), partial-load power
-(with the operating point), CI, release 1.0, mutant proofs and new tests, release 1.1. ``signoff.csv`` holds the figures that
+(with the operating point), CI, release 1.0, mutant proofs and new tests, release 1.1, run late_start on release 1.1 and on the fix,
+clock-gate enables and decodes after case 24, top-flow-27, release 1.2. ``signoff.csv`` holds the figures that
 ``signoff run --record`` wrote for the layouts in the last rows.
 
 .. list-table::
@@ -229,3 +230,12 @@ edges, top closure after top-flow-20 (with the timing ECO of top-flow-26), parti
      - 0
      - 0
      - 594,123
+   * - top-flow-27
+     - thc_top
+     - GDS, sign-off (make signoff, clean checkout, release 1.2; timing ECO in two rounds)
+     - +0.121
+     - 0
+     - -0.004
+     - 0
+     - 0
+     - 599,117
