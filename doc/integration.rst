@@ -182,8 +182,8 @@ period (7.272 ns) and hold is not checked. The block was timed with 5% on-chip v
 and late, on cells and nets.
 
 The table below gives the insertion delay of each clock as the median arrival at the block's
-registers, measured from the clock pin on the layout of top-flow-26 with tile-flow-7 by the
-project's flat timing check (release run).
+registers, measured from the clock pin on the layout of top-flow-27 with tile-flow-7 by the
+project's flat timing check (release 1.2 run).
 The Liberty arcs count from the clock pins and include the block's tree. The chip's tree should
 treat each clock pin as a sink with this delay behind it, to give the chip's registers next to
 the block about the same edge as the block's own.
@@ -195,11 +195,11 @@ the block about the same edge as the block's own.
      - Slow corner
      - Fast corner
    * - clk
-     - 4.19 ns (registers from 4.00 to 4.49 ns)
-     - 1.86 ns (1.77 to 1.97 ns)
+     - 4.21 ns (registers from 4.06 to 4.49 ns)
+     - 1.87 ns (1.80 to 2.00 ns)
    * - hclk
-     - 1.08 ns (1.00 to 1.13 ns)
-     - 0.47 ns (0.43 to 0.49 ns)
+     - 1.06 ns (0.98 to 1.07 ns)
+     - 0.46 ns (0.42 to 0.47 ns)
 
 Resets
 ------
@@ -337,31 +337,32 @@ check on the routed netlists at the typical corner.
      - Of full load
      - Limit
    * - Full load (workload run)
-     - 166.8 mW
+     - 167.2 mW
      - 
      - 
    * - Idle, from reset
-     - 19.7 mW
-     - 11.8%
+     - 18.8 mW
+     - 11.3%
      - 15%
    * - Idle, after traffic (blanked run)
-     - 18.6 mW
-     - 11.2%
+     - 18.8 mW
+     - 11.3%
      - 15%
    * - Partial load, settled window
-     - 93.6 mW
-     - 56.1%
+     - 94.0 mW
+     - 56.2%
      - 55%
 
 The same check runs full and partial load at the testbench's high-diffusion set (a_R = 900,
 a_S = 700, c = 600, k_R = 30, k_S = 20, shift 17), which spreads heat about thirty times faster
-than the plate. There the full load draws 179.1 mW and partial load 161.3 mW,
+than the plate. There the full load draws 179.4 mW and partial load 161.7 mW,
 90.1% of it, because the heat of the quarter window reaches the whole grid and the sweep
 works about as hard as at full load. A coefficient set that spreads heat further than the
 operating point therefore costs partial-load power in the same way.
 
-These are from the release 1.1 run of ``make signoff`` on top-flow-26 with tile-flow-7. The
-SRAMs add 37.9 mW at full load.
+These are from the release 1.2 run of ``make signoff`` on top-flow-27 with tile-flow-7. The
+SRAMs add 37.9 mW at full load. Idle from reset fell from 19.7 mW in release 1.1, where the
+fault of case 24 kept an energy SRAM reading while the grid was cold.
 
 Scan
 ----
@@ -466,7 +467,11 @@ Each view was checked by timing it in a wrapper, whose ports carry the block's p
 the block's func SDC, against the hand-off netlist with its parasitics under the same SDC. The
 netlist reads the ports as sign-off does (scan_out[20], the one port that both report at slow,
 differs by 0.015 ns). The table gives the difference of the view's slack from the netlist's on
-the release database (top-flow-26), where a positive figure means that the view is optimistic.
+the database of release 1.1 (top-flow-26), where a positive figure means that the view is
+optimistic. The table was not redone for release 1.2. On top-flow-27 the read-back of the
+release 1.2 run found the largest differences at slow in output hold (ahb_hrdata[2], +1.782 ns),
+input hold (scan_in[21], +0.519 ns) and rst_n (+4.098 ns), and at fast +0.655, +0.185 and
++1.871 ns. rst_n is bounded by its set_max_delay, as below.
 
 .. list-table::
    :header-rows: 1
@@ -499,22 +504,37 @@ clock network drives them.
 The views are therefore fit for floorplanning and setup at the chip level, where clock-to-output
 is within 0.1 ns, but not for hold or for input timing at sign-off. The chip team should time the
 block's ports flat from the hand-off netlist and its parasitics, or keep at least 0.5 ns of
-margin on input setup and hold and 1.9 ns on output hold when using the views. The port
+margin on input setup, 0.6 ns on input hold and 1.9 ns on output hold when using the views. The port
 timing read-back of ``make handoff-check`` fails for these differences, and they stand in the
 pending list of the sign-off configuration.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 fixes a wrong result of releases 1.0 and 1.1 (design review, case 24). After a
+compute reset with the first shot in step 7, 9, 11 or later, or when traffic resumed after an odd
+number of skipped step starts from 233 to 487 (about 0.5 to 1.1 ms of blanked beam), the grid
+was written two nodes out of place until the next compute reset, and shots came out one LSB or
+more off. The workaround given for 1.1 (assert rst_n before shots resume after a long blank,
+and send the first shot within six steps of a compute reset) is no longer needed.
+
+The ports, registers, timing budgets and outline are unchanged, and the tile is byte for byte
+that of release 1.1. The chip swaps the GDS, netlist, parasitics and timing views of thc_top.
+The LEF abstract keeps the outline, the obstructions and every pin's name, layer and edge, but
+273 of the 281 pins sit at other positions along their edges, and 22 input pins carry other
+antenna gate areas, because the flow places the pins from the netlist. The chip must therefore
+take the new LEF as well and check its routes to the block's pins again.
 
 Not run and not signed off
 --------------------------
 
-Both levels pass sign-off in the release 1.1 run (tile-flow-7 and top-flow-26), but the block
-as a whole is not signed off. Traffic that starts after skipped step starts is corrected
-wrongly: after a compute reset with the first shot 7 or more steps late, or after 232 to 486
-skipped steps, the grid is written two nodes out of place until the next compute reset (design
-review, case 24). Until a release fixes it, the chip should assert rst_n before shots resume
-after the beam has been blanked for more than about 0.5 ms, and send the first shot within six
-steps of a compute reset. Partial-load power at the testbench's high-diffusion set is
-90.1% of full load against 55%, and the Liberty views differ from the flat netlist at the
-ports as given under Accuracy of the Liberty views. The hand-off views come from the release
-run. The SRAMs are checked for DRC and LVS as the kit's black boxes. The power figures rest on
-the typical corner and on the SRAMs' typical model, so they are estimates.
-``signoff run --release`` was not run, because these items stand open.
+In the release 1.2 run the tile (tile-flow-7) passes sign-off and the top (top-flow-27) does
+not. The top misses hold at fast by 0.004 ns at two endpoints from input shot_in_data[24], and
+two data pins of u_sram_s3 see up to 21 ps more slew at slow than their limit. The strict
+antenna deck finds six gates over ratio 220 on the merged top. These come from the top's timing
+ECO and are open. Partial-load power misses its bar at both sets of the power check, and the
+Liberty views differ from the flat netlist at the ports as given under Accuracy of the Liberty
+views. The hand-off views come from the release run. The SRAMs are checked for DRC and LVS as
+the kit's black boxes. The power figures rest on the typical corner and on the SRAMs' typical
+model, so they are estimates. ``signoff run --release`` was not run, because these items stand
+open.

@@ -190,3 +190,9 @@ Sign-off's function checks
      - 16 of 20 (survivors 95, 101, 102 and 104: case 23, proved)
 
 The recorded figures (runs/signoff.csv) did not change.
+
+Release 1.2 fixes case 24 in the RTL and proves the protocol on the whole top (proof
+top_protocol, k-induction on z3 at depth 2, run record "Clock-gate enables and decodes after
+case 24"). The four survivors of the top's mutant draw in the release 1.2 run are those of
+release 1.1 (27, 31, 93 and 106), so the proofs above settle them, now without the condition
+that case 24 put on them.
