@@ -3,6 +3,7 @@
 // toggle. The clk end captures the held copy when its synchronized request differs from its
 // acknowledge toggle, then flips the acknowledge. After rst_n the clk end raises need, and the
 // hclk end answers with the committed set flagged as an answer, which alone raises set_ready.
+// A transfer whose request was already open when rst_n was released is never an answer.
 module thc_cfg_sync #(
   parameter int WIDTH = 93,
   parameter logic [WIDTH-1:0] RESET_VALUE = '0
@@ -38,6 +39,7 @@ module thc_cfg_sync #(
   logic             need;
   logic             capture;
   logic             captured_clk;
+  logic [2:0]       released;
 
   // Fabric end
   thc_sync2 u_acknowledge_sync (
@@ -111,6 +113,19 @@ module thc_cfg_sync #(
   // two hclk cycles (40 ns) after rst_n falls. The earliest capture after the release comes
   // 58 ns after rst_n falls (four clk cycles low, two release edges, two request edges), so
   // the held copy has settled by then.
+  // The first capture after the release can come only from the request synchronizer's first
+  // sample, taken on the first clk edge after the release. That request was opened before the
+  // release, possibly for an earlier rst_n, whose need was still high, so its set is captured
+  // to keep the toggles paired and is not taken as the answer. released[2] rises at the edge
+  // where that capture lands.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      released <= '0;
+    end else begin
+      released <= {released[1:0], 1'b1};
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acknowledge <= 1'b0;
@@ -119,7 +134,7 @@ module thc_cfg_sync #(
     end else begin
       acknowledge <= acknowledge ^ capture;
       set_arrived <= capture;
-      set_ready <= set_ready | (capture & held_answer);
+      set_ready <= set_ready | (capture & held_answer & released[2]);
     end
   end
 
