@@ -100,13 +100,3 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/antenna_diodes.tcl
 # Filler goes in after detailed routing, since the router's antenna repair needs free sites for
 # its diodes. The kit's fill cells carry only the supply rails.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-
-# Timing ECO
-# After routing, timing is repaired on the extracted parasitics (flow/top/eco.tcl), in up to
-# four rounds of repair and routing (TOP_ECO_ROUNDS in flow/top/top.mk). The setup margin covers
-# the rerouting of every net along its global route. A clock leaf whose registers see more than
-# 0.17 ns of slew at slow (about 0.14 ns at typical, against sign-off's 150 ps) gets a buffer
-# beside them.
-export ECO_SETUP_MARGIN = 0.1
-export ECO_HOLD_MARGIN = 0.02
-export ECO_CLOCK_SLEW = 0.17

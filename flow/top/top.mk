@@ -93,14 +93,20 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.hash
 
 # Timing ECO on the routed database, at sign-off's capacitance scale (see below)
 # The script writes its database before the last checks, so a failed session removes it. Each
-# round is a session of its own, and one more session judges the last round.
+# round is a session of its own, and one more session judges the last round. The settings live
+# here rather than in config.mk, which every stage reads, so that a change reruns only the ECO.
+# The setup margin covers the rerouting of the changed nets. The hold margin covers the 0.03 ns
+# by which sign-off read an input port's hold below the ECO's own figure in top-flow-27. A clock
+# leaf whose registers see more than 0.17 ns of slew at slow (about 0.14 ns at typical, against
+# sign-off's 150 ps) gets a buffer beside them.
 TOP_ECO_ROUNDS = 4
+TOP_ECO_SETTINGS = ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.06 ECO_CLOCK_SLEW=0.17
 
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_STAMPS)/eco.hash
 	rm -f $@ $(TOP_RESULTS)/5_4_eco.met
 	for round in $$(seq 1 $$(($(TOP_ECO_ROUNDS) + 1))); do \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round \
-	    ECO_ROUND=$$round ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
+	    ECO_ROUND=$$round ECO_ROUNDS=$(TOP_ECO_ROUNDS) $(TOP_ECO_SETTINGS) \
 	    ECO_CAP_SCALES="slow $(TOP_SPEF_SCALE_slow) fast $(TOP_SPEF_SCALE_fast)" || { rm -f $@; exit 1; }; \
 	  [ ! -f $(TOP_RESULTS)/5_4_eco.met ] || break; \
 	done
