@@ -165,10 +165,10 @@ ci-model:
 	$(MAKE) --no-print-directory operating-point
 	$(MAKE) --no-print-directory operating-point-bad
 
-# The mutant proofs with their bad inputs, the feed protocol that they assume, and traffic after
-# skipped step starts
+# The mutant proofs with their bad inputs, the feed protocol that they assume, traffic after
+# skipped step starts, and rst_n twice around a COMMIT
 ci-proofs:
-	$(MAKE) --no-print-directory proofs proofs-bad check-feed-protocol check-late-start
+	$(MAKE) --no-print-directory proofs proofs-bad check-feed-protocol check-late-start check-reset-pair
 
 ci-signoff: ci-signoff-top ci-signoff-tile
 
@@ -315,7 +315,7 @@ SIGNOFF_OUT := build/signoff
 SIGNOFF_STATUS := $(SIGNOFF_OUT)/status
 OWN_CHECKS = check-flat-timing check-clock-gating check-xprop check-scan-shift check-topmetal2 \
   check-antenna-strict check-power top-check-floorplan tile-check-floorplan handoff proofs \
-  check-feed-protocol operating-point check-late-start
+  check-feed-protocol operating-point check-late-start check-reset-pair
 SIGNOFF_VERDICT = python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])'
 
 .PHONY: signoff signoff-thc_tile signoff-thc_top $(addprefix own-,$(OWN_CHECKS))

@@ -17,7 +17,8 @@ TOPMETAL2_GDS ?= $(FLAT_TOP_RESULTS)/6_final.gds
 TOPMETAL2_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: checks check-flat-timing check-clock-gating check-xprop check-scan-shift
-checks: check-flat-timing check-clock-gating check-xprop check-scan-shift check-feed-protocol check-late-start
+checks: check-flat-timing check-clock-gating check-xprop check-scan-shift check-feed-protocol check-late-start \
+  check-reset-pair
 
 check-flat-timing:
 	$(FLAT_ENV) sta -no_splash -exit checks/flat_timing.tcl
@@ -139,4 +140,12 @@ check-feed-protocol-bad:
 .PHONY: check-late-start
 check-late-start:
 	FEED_BUILD=build/checks/late_start FEED_CHECK=late_start FEED_TESTS=+test=late_start \
+	  checks/feed_protocol.sh
+
+# rst_n twice around a COMMIT
+# The testbench's run reset_pair alone, at both parities of the request toggle, with the feed
+# protocol monitor bound in
+.PHONY: check-reset-pair
+check-reset-pair:
+	FEED_BUILD=build/checks/reset_pair FEED_CHECK=reset_pair FEED_TESTS=+test=reset_pair \
 	  checks/feed_protocol.sh

@@ -2256,6 +2256,134 @@ module thc_tb;
     test_mode = 1'b0;
     wait_steps(5);
     check_status();
+
+    // rst_n twice around a COMMIT, at both parities of the request toggle
+    reset_pair(0);
+    reset_pair(1);
+  endtask
+
+  // rst_n twice around a COMMIT (specification, Resets, "rst_n alone", and Configuration
+  // crossing)
+  // Set A (STEP 400, the other fields at their reset values) is committed, captured and active,
+  // the crossing is idle, and set B (STEP 320) is written without a COMMIT. rst_n falls in the
+  // middle of a step, and about two hclk cycles later the fabric end answers need by loading A
+  // flagged as an answer. COMMIT is written 20 clk cycles after the fall, which makes B the
+  // committed set. rst_n rises 8 clk cycles later, falls again 2 clk cycles after that, and
+  // rises after 6 more. A was loaded before the reset, so step 0 after the second release must
+  // run B.
+  // hresetn clears the request toggle, and its reset values are the one load since. Each
+  // COMMIT that is waited out adds one more, so A's COMMIT leaves the toggle at 0, and with
+  // odd set a second COMMIT of A leaves it at 1.
+  // Step 0's set is told by its length. STEP_COUNT reads 1 from step 0's start and 2 from step
+  // 1's, which comes PAIR_STEP_B cycles after step 0's start with B and PAIR_STEP_A with A. A
+  // STATUS word is some cycles old when read, and reads follow each other every two hclk
+  // cycles, so a count is first read some 16 to 22 cycles after it changes. A count of 2 first
+  // read before the midpoint of the two lengths therefore means B.
+  localparam int PAIR_STEP_A = 400;
+  localparam int PAIR_STEP_B = 320;
+  localparam int PAIR_COMMIT_CYCLES = 20;
+  localparam int PAIR_RISE_CYCLES = 8;
+  localparam int PAIR_HIGH_CYCLES = 2;
+  localparam int PAIR_LOW_CYCLES = 6;
+
+  task automatic reset_pair(bit odd);
+    logic [31:0] status;
+    string label;
+    realtime fall;
+    int commit_id;
+    longint start;
+    longint seen;
+    bit low_seen;
+    label = $sformatf("reset_pair, request toggle %0d", odd);
+
+    // Set A, committed with the crossing at the parity of the case
+    ahb_drain();
+    wait_captured();
+    fabric_reset(2);
+    wait_captured();
+    ahb_write(ADDR_STEP, 32'(PAIR_STEP_A));
+    commit();
+    wait_captured();
+    if (odd) begin
+      commit();
+      wait_captured();
+    end
+    wait_steps(2);
+
+    // Set B in the fabric registers, not committed
+    ahb_write(ADDR_STEP, 32'(PAIR_STEP_B));
+    ahb_drain();
+
+    // The first pulse, with the COMMIT while rst_n is low. A write queued at an hclk edge takes
+    // effect at the end of its data phase, two hclk cycles later, so it is queued at the edge
+    // that puts its end within half an hclk cycle of PAIR_COMMIT_CYCLES after the fall.
+    wait_cycle(next_start() + PAIR_STEP_A / 2);
+    #($urandom_range(999) * 0.007);
+    clear_of_clk();
+    rst_n = 1'b0;
+    fall = $realtime;
+    #(clk_period * PAIR_COMMIT_CYCLES - 2.5 * HCLK_PERIOD);
+    @(posedge hclk);
+    ahb_write(ADDR_COMMIT, 32'h1);
+    commit_id = ahb_next_id - 1;
+    wait (ahb_done_id >= commit_id);
+    $display("info: %s: COMMIT %0.1f clk cycles after rst_n fell", label, ($realtime - fall) / clk_period);
+    #(clk_period * PAIR_RISE_CYCLES);
+    clear_of_clk();
+    rst_n = 1'b1;
+    rst_release_time = $realtime;
+
+    // The second pulse
+    #(clk_period * PAIR_HIGH_CYCLES);
+    compute_reset(PAIR_LOW_CYCLES);
+    wait_running();
+    if (!running) begin
+      return;
+    end
+
+    // Step 0 runs from the cycle in which shot_in_ready rose. STATUS may still show the count
+    // from before the reset until the compute end sends its first word, so a count of 2 counts
+    // only after a lower one.
+    start = t0_cycle;
+    seen = -1;
+    low_seen = 0;
+    while (seen < 0 && cycle - start < PAIR_STEP_A + 2 * STATUS_AGE) begin
+      ahb_read(ADDR_STATUS, status);
+      if (status[31:16] < 16'd2) begin
+        low_seen = 1;
+      end else if (low_seen) begin
+        seen = cycle - start;
+      end
+    end
+    if (seen < 0) begin
+      fail($sformatf("%s: STEP_COUNT did not go from below 2 to 2 within %0d cycles of step 0's start",
+                     label, PAIR_STEP_A + 2 * STATUS_AGE));
+    end else if (seen < PAIR_STEP_B) begin
+      fail($sformatf("%s: STEP_COUNT read %0d in cycle %0d of step 0, shorter than either set's step",
+                     label, status[31:16], seen));
+    end else if (seen >= (PAIR_STEP_A + PAIR_STEP_B) / 2) begin
+      fail($sformatf("%s: STEP_COUNT first read 2 in cycle %0d of step 0, so step 0 ran STEP %0d of the set loaded before the reset, not STEP %0d of the committed set",
+                     label, seen, PAIR_STEP_A, PAIR_STEP_B));
+    end
+    $display("info: %s: STEP_COUNT first read 2 in cycle %0d of step 0", label, seen);
+    wait_steps(3);
+    check_status();
+  endtask
+
+  // rst_n twice around a COMMIT, at both parities of the request toggle, alone
+  task automatic run_reset_pair();
+    hot_row = '{10, 21};
+    hot_column = '{10, 20};
+    source.hot_percent = 80;
+    source.w_lo = 200;
+    source.w_hi = 800;
+    source.h_lo = 200;
+    source.h_hi = 800;
+    start_run(make_set(200, 200, 2048, 10, 10, 4095, 320, 12));
+    source_full(1);
+    wait_steps(4);
+    reset_pair(0);
+    reset_pair(1);
   endtask
 
   // Resets in each cycle of a set crossing
@@ -2386,6 +2514,7 @@ module thc_tb;
       end
       "residue": run_residue();
       "resets": run_resets();
+      "reset_pair": run_reset_pair();
       "crossing": run_crossing();
       "blanked": run_blanked();
       "late_start": run_late_start();
