@@ -6,8 +6,9 @@ any design work by reviewers who had no part in it. They worked concrete cases t
 ordinary traffic to limits, errors and mode changes, recomputed its budgets, and reported only
 faults that they could show with a failing case. The plan was then fixed, and the table below
 keeps the result. Cases 11 to 16 were found later by reading the plan, cases 17 to 23 by the
-mutation analysis and the power work, and case 24 by the harness of a mutant proof. Case 24 was
-a fault of releases 1.0 and 1.1 and is fixed in release 1.2.
+mutation analysis and the power work, case 24 by the harness of a mutant proof, and case 25 by
+a reading of the configuration crossing. Case 24 was a fault of releases 1.0 and 1.1 and is
+fixed in release 1.2. Case 25 was a fault of releases 1.0 to 1.2 and is fixed in release 1.3.
 
 Every case names the testbench run or flow run that covers it. The testbench runs are workload,
 idle, partial, step320, ahb, edges, gaps, cooling, residue, resets, crossing and late_start, and
@@ -303,6 +304,23 @@ first top placement (utilization by strip and global-route overflow) and the flo
        release 1.1 its cases step7, resume233 and resume487 fail with corrections one LSB off
        and breaks of the feed protocol, and step6 passes. All pass on the fix. Proof
        top_protocol keeps both read strobes clear between sweeps
+   * - 25
+     - Two quick compute resets start step 0 with a replaced set. Set A (STEP 400) is active
+       and the crossing idle with its request toggle at 0, and set B (STEP 320) is written
+       without a COMMIT. rst_n falls, and the fabric side answers need by loading A flagged as
+       an answer. A COMMIT 20 clk cycles after the fall makes B the committed set, and rst_n
+       rises 8 cycles later, falls again 2 cycles after that and rises after 6 more. The
+       compute domain then captures A with its flag, and step 0 runs 400 cycles with A. The
+       flag only said that the fabric side had seen need, which stayed high through both
+       resets, so an answer to the first reset passed as the answer to the second
+     - serious
+     - Fixed in release 1.3. A transfer whose request is already open at the release of rst_n
+       is captured but never taken as the answer, and the fabric side, still seeing need,
+       loads the committed set again. The status crossing already holds its first load for
+       eight clk cycles after rst_n, so no word from before the reset is sent as a new one
+     - Testbench run reset_pair, and run resets, which ends with the same two cases: on the
+       crossing of release 1.2 the case with the toggle at 0 fails (STEP_COUNT first reads 2 in
+       cycle 419 of step 0), and the case with the toggle at 1 passes. Both pass on the fix
 
 Budgets that held
 -----------------

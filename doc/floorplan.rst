@@ -61,7 +61,7 @@ specification's 58% that needs 0.52 mm2.
    * - Outline
      - 880 x 590 um (519,200 um2)
    * - Rows
-     - 156 rows of 3.78 um
+     - 154 rows of 3.78 um (582.12 um of core)
    * - Routing layers
      - Metal1 to Metal5
    * - Channel between tiles
@@ -75,7 +75,7 @@ energy, displacement and control traffic that runs down to strip F. The height f
 the area.
 
 Cells are spread over the whole core. The placer's target density is 0.56, just above the
-placed utilization of about 54%. At 0.65 (tile-flow-6) the placer packed the cells towards the
+placed utilization of about 51.5%. At 0.65 (tile-flow-6) the placer packed the cells towards the
 feed pins on the north edge and the halo pins on the west and east edges, and left the
 south-west quarter empty, so the local density there was well above the planned 58%. With
 0.56 (tile-flow-7) only a small patch at the south-west corner stays free, and the routed

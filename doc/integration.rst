@@ -181,6 +181,10 @@ They meet only in the configuration and status crossings, where each path is hel
 period (7.272 ns) and hold is not checked. The block was timed with 5% on-chip variation, early
 and late, on cells and nets.
 
+hclk may stop while clk runs. The compute domain runs on with its active set, and STATUS and
+SWEEP catch up once hclk runs again. Step 0 after a compute reset waits for hclk, because the
+fabric side sends its set.
+
 The table below gives the insertion delay of each clock as the median arrival at the block's
 registers, measured from the clock pin on the layout of top-flow-27 with tile-flow-7 by the
 project's flat timing check (release 1.2 run).
@@ -231,7 +235,7 @@ from the pin.
        coefficients 0, STEP 320, SHIFT 16), which are sent to the compute domain. It runs on and
        activates them at the first step start after they arrive
    * - both
-     - As rst_n alone, with the reset values sent
+     - As rst_n alone, with the committed set at its reset values until the next COMMIT
 
 Port budgets
 ------------
@@ -436,7 +440,7 @@ without wait states and are accepted at any time, with rst_n low too.
 1. Write A_R, A_S, C, K_R, K_S and G, then STEP and SHIFT.
 2. Write 1 to COMMIT.
 3. The set becomes active at the first step start after it has crossed to clk.
-   STATUS.COMMIT_BUSY is low once the compute domain has captured it.
+   STATUS.COMMIT_BUSY is low once the compute domain has acknowledged it.
 
 Writes after a COMMIT change only the fabric copy and need a COMMIT of their own. A COMMIT while
 an earlier set is still crossing is kept, and only the latest committed set is sent after it.

@@ -71,7 +71,8 @@ Top-level ports
      - 72
      - clk
      - south
-     - Corrected shot word. Holds its last value while shot_out_valid is low
+     - Corrected shot word. Holds its last value while shot_out_valid is low, and rst_n clears
+       it to zero
    * - ahb_hsel, ahb_haddr[7:0], ahb_htrans[1:0], ahb_hwrite, ahb_hsize[2:0], ahb_hwdata[31:0], ahb_hready
      - in
      - 
@@ -137,8 +138,9 @@ every cycle one shot is taken every two cycles (68.75 M shots/s). shot_in_ready 
 rst_n is low and until the first step after it has started. shot_in_data is read only at
 acceptance.
 
-Each accepted shot leaves on shot_out_data, with shot_out_valid high for one cycle, a constant
-latency of at most 12 cycles later, in the order of acceptance.
+Each accepted shot leaves on shot_out_data, with shot_out_valid high for one cycle, in the order
+of acceptance. The formatter samples shot_out_valid high at the 12th rising edge of clk after the
+edge that took the shot.
 
 Registers
 ---------
@@ -213,7 +215,12 @@ Byte offsets on ahb_haddr[7:0], one word per register (ahb_haddr[1:0] are ignore
      - RO
      - see below
      - 0
-     - Compute status, some cycles old
+     - Compute status, at most 3 clk plus 6 hclk cycles old. While rst_n is low and until the
+       first status word after its release, STEP_COUNT, GRID_COLD and SWEEP may read their
+       values from before the reset. That word arrives 8 clk plus 2 to 3 hclk cycles after the
+       synchronized release. RUNNING is forced to 0 from at most 2 hclk cycles after rst_n
+       falls until 1 to 2 hclk cycles after step 0's set has arrived, and otherwise comes from
+       the status words like the other fields
    * - 0x28
      - SWEEP
      - RO
@@ -232,7 +239,10 @@ STATUS fields:
      - Description
    * - [0]
      - COMMIT_BUSY
-     - A committed set has not yet been captured by the compute domain (fabric side, current)
+     - A committed set has not yet been taken by the compute domain (fabric side, current).
+       Set by a write to COMMIT. The reset values that hresetn marks do not set it. It clears
+       2 to 3 hclk cycles after the capture, once the acknowledge is back, and stays high
+       while the compute domain waits for a set after rst_n
    * - [1]
      - RUNNING
      - Steps are running (the compute domain is out of reset and has its set)
@@ -241,7 +251,8 @@ STATUS fields:
      - The current state bank is flagged zero
    * - [31:16]
      - STEP_COUNT
-     - Steps started since the last compute reset, modulo 2^16
+     - Steps started since the last compute reset, modulo 2^16, counted from the second cycle
+       of each step
 
 AHB-Lite transfers
 ~~~~~~~~~~~~~~~~~~
@@ -275,7 +286,7 @@ Where requests meet
      - Changes only the fabric copy. Nothing reaches the compute domain before COMMIT
    * - COMMIT while an earlier set is still crossing
      - The earlier set completes. The new set is sent after it, and only the latest committed
-       set is sent. COMMIT_BUSY stays high until the last one is captured
+       set is sent. COMMIT_BUSY stays high until the last one is acknowledged
    * - Register writes after COMMIT and before the set is captured
      - The committed set is unchanged by them. They need a COMMIT of their own
    * - A set that arrives in the cycle of a step start
@@ -286,7 +297,10 @@ Where requests meet
    * - An unmapped address, or a size other than a word
      - Reads zero, writes ignored, OKAY
    * - Any register access while rst_n is low
-     - Acts normally. A COMMIT is sent once the compute domain asks for a set after its reset
+     - Acts normally. Step 0 runs the set committed last before the fabric side loads its
+       answer, which it does after the release, so a COMMIT while rst_n is low is the set that
+       step 0 runs. A COMMIT that ends after that load and before step 0 starts is active from
+       step 1
    * - A register access while hresetn is low
      - Not allowed by AHB. The slave stays in reset and ahb_hreadyout stays high
    * - An AHB transfer in the first hclk cycle after hresetn rises

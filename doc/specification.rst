@@ -259,15 +259,15 @@ Shot
    * - two reads of the active displacement buffer, captured at the macros
      - 2 to 4
    * - bilinear weights and sums, as registered partial products
-     - 5 to 9
+     - 5 to 8
    * - add, round, saturate
-     - 10
+     - 9
    * - output register, then the register at the south edge
-     - 11 to 12
+     - 10 to 11
 
-The latency from acceptance to shot_out_valid is constant at 12 cycles, the most that the
-formatter allows. The input
-takes one shot every two cycles: shot_in_ready is never high in two consecutive cycles. A shot
+The latency is constant. The formatter samples shot_out_valid high at the 12th rising edge of
+clk after the edge that took the shot, which is the latest that it allows. The input takes one
+shot every two cycles: shot_in_ready is never high in two consecutive cycles. A shot
 uses the displacement buffer that is active in the cycle it is accepted, and its energy goes to
 the bank that accumulates in that cycle. The sweep writes a displacement buffer only from about
 20 cycles after the swap, so a shot's reads never meet a write, and the deposit writes still in
@@ -288,12 +288,28 @@ marks it to be sent. The committed set crosses to clk as held data behind a requ
    from its acknowledge, then toggles the acknowledge. The captured set is activated at the next
    step start, as one set.
 
+On an idle crossing the compute domain captures a set 1 hclk cycle plus 2 to 3 clk cycles after
+the hclk edge that ends the COMMIT's data phase, depending on where the request toggle falls
+against clk.
+
 After a compute reset the compute domain asks for a set with a level signal (need), which is
 high from rst_n until the answer arrives and crosses to hclk through a two-flop synchronizer.
 The fabric side marks every set that it loads while it sees need as an answer, with a flag
 carried in the transfer register. The compute domain captures every transfer, so that the
-toggles stay paired, but a set without that flag that arrives before the answer is a leftover
-from before the reset and is dropped. The answer raises set_ready and starts step 0.
+toggles stay paired, and takes a flagged set as the answer unless its request was already open
+at the release of rst_n (seen at the request synchronizer's first sample after the release).
+Such a transfer may have been loaded before rst_n fell, even as the answer to an earlier reset.
+The fabric side still sees need when that transfer is acknowledged, so it loads the committed
+set again as the answer. The answer raises set_ready and starts step 0. Step 0 therefore runs
+the set committed last before the fabric side loads the answer, which always comes after the
+release, and a COMMIT that ends after that load but before step 0 starts is active from step 1.
+
+Step 0 starts 6 to 7 clk cycles plus 2 to 3 hclk cycles after the synchronized release of
+rst_n. The transfer open at the release is captured 3 clk cycles after it, the fabric side
+loads the answer 2 to 3 hclk cycles later, and the answer is captured 2 to 3 clk cycles after
+that and starts step 0 one clk cycle later. A transfer is always open at the release once rst_n
+has been low for 3 hclk cycles while hresetn is high. After a shorter reset none may be open,
+and step 0 can then start as early as 5 clk cycles after the release.
 
 The transfer register changes only while the crossing is idle, and it has no reset, so neither
 a write, a commit nor an hresetn can change it while the compute domain captures it. Commits
@@ -321,15 +337,17 @@ test_mode bypasses the rst_n synchronizer.
    * - rst_n alone
      - The grid, energy, displacement flags, shot pipeline, active set, step count and
        longest-sweep figure are cleared, and shots in flight are dropped. shot_in_ready is low.
-       After the release the compute domain asks for the committed set. The first step starts
-       in the cycle after that set arrives, with that set active, and shot_in_ready rises in
-       that cycle. The fabric registers keep their values
+       After the release the fabric side answers the compute domain's request with the
+       committed set, and the first step starts in the cycle after the answer arrives, with
+       that set active. shot_in_ready rises in that cycle. Step 0 runs the set committed last
+       before the answer is loaded, so a COMMIT while rst_n is low is the set that step 0 runs.
+       The fabric registers keep their values
    * - hresetn alone
      - The fabric registers and the committed set return to their reset values, which are
        marked to be sent. The transfer register keeps its value. The compute domain runs on and
        activates the reset values at the first step start after they arrive
    * - both
-     - As rst_n alone, with the reset values sent
+     - As rst_n alone, with the committed set at its reset values until the next COMMIT
    * - minimum length
      - rst_n low for at least 4 clk cycles, hresetn low for at least 2 hclk cycles, both clocks
        running. These cover the two-flop synchronizers, the crossing toggles and the longest
