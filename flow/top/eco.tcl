@@ -74,8 +74,28 @@ proc slow_leaves {block} {
   return $leaves
 }
 
+# SRAM inputs over the slew limit
+# Sign-off takes the last index of a macro's timing tables (0.595 ns) as its input slew limit,
+# which the macro's Liberty does not state, so the checks below use ECO_SRAM_SLEW, a little under it.
+proc slow_sram_pins {} {
+  set pins {}
+  foreach pin [get_pins -of_objects [get_cells u_sram_*] -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $::env(ECO_SRAM_SLEW)} {
+      lappend pins [list [get_full_name $pin] $slew]
+    }
+  }
+  return $pins
+}
+
+# Met: setup, hold with the margin that sign-off's own extraction has taken from it, the Liberty
+# slew and capacitance limits, the SRAM slews and the clock leaves. The fanout count crashes
+# OpenSTA here (signal 11 in CheckFanouts), and the ECO only splits nets.
 proc met {block} {
-  return [expr {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && [llength [slow_leaves $block]] == 0}]
+  return [expr {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= [sta::time_ui_sta $::env(ECO_HOLD_MET)]
+    && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
+    && [llength [slow_sram_pins]] == 0
+    && [llength [slow_leaves $block]] == 0}]
 }
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
@@ -84,8 +104,12 @@ puts "ECO session $round, extracted timing"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
+puts "Slew and capacitance violations: [sta::max_slew_violation_count], [sta::max_capacitance_violation_count]"
 foreach leaf [slow_leaves $block] {
   puts [format "Clock leaf slow: %s at %.3f ns" [lindex $leaf 0] [lindex $leaf 1]]
+}
+foreach pin [slow_sram_pins] {
+  puts [format "SRAM input slow: %s at %.3f ns" {*}$pin]
 }
 if {[met $block]} {
   close [open $met_file w]
@@ -117,6 +141,24 @@ if {[met $block]} {
     puts [format "%s: %d loads at up to %.3f ns, buffered at their centroid" $name [llength $loads] $worst]
   }
 
+  # A slow SRAM input gets a stronger driver in its place.
+  foreach pin [slow_sram_pins] {
+    lassign $pin name slew
+    set net [get_nets -of_objects [get_pins $name]]
+    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    set master [get_property $driver ref_name]
+    if {[regexp {^(sg13g2_buf_)(\d+)$} $master -> stem size] && $size < 16} {
+      set stronger $stem[expr {$size == 1 ? 2 : $size * 2}]
+      replace_cell [get_full_name $driver] $stronger
+      puts [format "%s at %.3f ns: %s sized from %s to %s" $name $slew [get_full_name $driver] $master $stronger]
+    } else {
+      puts [format "%s at %.3f ns: driver %s (%s) left to the repair" $name $slew [get_full_name $driver] $master]
+    }
+  }
+  if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]} {
+    repair_design -slew_margin 10 -cap_margin 10
+  }
+
   # No pin swaps. After a swap the net's extracted parasitics still end at the old pin, which we
   # take to be why each round's repair read 0.12 to 0.14 ns better than its routed result. A
   # later round has no global-route estimates, and rebuffering there stopped with RSZ-0074, so
@@ -128,26 +170,46 @@ if {[met $block]} {
   repair_timing -setup {*}$setup_args -verbose
   repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
-  # A cell that the repair sized up keeps its place, and its neighbours make room. Left free, the
-  # legalizer moved a sized-up gate on the worst path 57 um out of a packed region beside the
-  # state feeders, and the detour cost more than the repair had won.
+  # Only new and resized cells move, and by 20 um at most. Cells that the round left alone are
+  # locked while the legalizer makes room, since in top-flow-27 it moved the buf_2 drivers of
+  # two long nets into an SRAM by about 10 um and their slew went over the macro's limit. With
+  # the whole top locked, one new cell went 119 um. If the cells do not fit, the unchanged ones
+  # may move as well and only the sized-up cells hold their place.
+  set locked {}
   set held {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-      $inst setPlacementStatus FIRM
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
+      continue
+    }
+    if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      lappend locked $inst
+    } else {
       lappend held $inst
     }
   }
-  if {[catch {detailed_placement} message]} {
-    puts "Legalization around [llength $held] sized-up cells failed ($message), so they move too"
+  foreach inst $locked {
+    $inst setPlacementStatus LOCKED
+  }
+  set legalized [expr {![catch {detailed_placement -max_displacement {20 10}} message]}]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {!$legalized} {
+    puts "Legalization with [llength $locked] cells locked failed ($message), so they may move"
+    foreach inst $held {
+      $inst setPlacementStatus FIRM
+    }
+    if {[catch {detailed_placement} message]} {
+      puts "Legalization around [llength $held] sized-up cells failed ($message), so they move too"
+      foreach inst $held {
+        $inst setPlacementStatus PLACED
+      }
+      detailed_placement
+    }
     foreach inst $held {
       $inst setPlacementStatus PLACED
     }
-    detailed_placement
-  }
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
   }
   check_placement -verbose
 
@@ -162,9 +224,10 @@ if {[met $block]} {
   global_connect
   global_route -end_incremental
 
-  # The router cannot read back some of its own wires at the tile and die pins, where a
-  # segment ends in a one-track jog on the same layer (DRT-1010). Every signal wire is
-  # therefore routed again along the stored guides.
+  # Every signal wire is routed again along the stored guides. With only the nets of changed
+  # cells destroyed, the router failed to read back its own wires of the rest: at the tile and
+  # die pins, where a segment ends in a one-track jog on the same layer (DRT-1010), and, with
+  # those nets destroyed too, on reset and scan enable nets all over the top (DRT-0206).
   foreach net [$block getNets] {
     set wire [$net getWire]
     if {[$net getSigType] in {SIGNAL CLOCK} && $wire ne "NULL"} {

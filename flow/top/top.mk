@@ -95,12 +95,14 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.hash
 # The script writes its database before the last checks, so a failed session removes it. Each
 # round is a session of its own, and one more session judges the last round. The settings live
 # here rather than in config.mk, which every stage reads, so that a change reruns only the ECO.
-# The setup margin covers the rerouting of the changed nets. The hold margin covers the 0.03 ns
-# by which sign-off read an input port's hold below the ECO's own figure in top-flow-27. A clock
-# leaf whose registers see more than 0.17 ns of slew at slow (about 0.14 ns at typical, against
-# sign-off's 150 ps) gets a buffer beside them.
+# The setup margin covers the rerouting of the changed nets. Sign-off read an input port's hold
+# 0.03 ns below the ECO's own figure in top-flow-27, so the ECO repairs hold to 0.06 ns and is
+# met at 0.03 ns. A clock leaf whose registers see more than 0.17 ns of slew at slow (about
+# 0.14 ns at typical, against sign-off's 150 ps) gets a buffer beside them, and an SRAM input
+# over 0.55 ns (sign-off's limit is 0.595 ns) a stronger driver.
 TOP_ECO_ROUNDS = 4
-TOP_ECO_SETTINGS = ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.06 ECO_CLOCK_SLEW=0.17
+TOP_ECO_SETTINGS = ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.06 ECO_HOLD_MET=0.03 ECO_CLOCK_SLEW=0.17 \
+  ECO_SRAM_SLEW=0.55
 
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_STAMPS)/eco.hash
 	rm -f $@ $(TOP_RESULTS)/5_4_eco.met
