@@ -172,15 +172,15 @@ if {![info exists ::env(FLAT_SESSION)]} {
 
   # Summary
   puts [format "%-6s %-6s %9s %10s %9s %10s %7s %7s %6s %5s" \
-    corner mode setup_wns setup_tns hold_wns hold_tns skew p5_p95 flops s]
+    corner mode setup_wns setup_tns hold_wns hold_tns skew p5_p95 sinks s]
   set worst_setup inf
   set worst_hold inf
   set worst_skew 0.0
   set worst_spread 0.0
   foreach result $results {
-    lassign $result corner mode setup_wns setup_tns hold_wns hold_tns skew spread flops seconds
+    lassign $result corner mode setup_wns setup_tns hold_wns hold_tns skew spread sinks seconds
     puts [format "%-6s %-6s %9.3f %10.3f %9.3f %10.3f %7.3f %7.3f %6d %5d" $corner $mode \
-      $setup_wns $setup_tns $hold_wns $hold_tns $skew $spread $flops $seconds]
+      $setup_wns $setup_tns $hold_wns $hold_tns $skew $spread $sinks $seconds]
     set worst_setup [expr {min($worst_setup, $setup_wns)}]
     set worst_hold [expr {min($worst_hold, $hold_wns)}]
     set worst_skew [expr {max($worst_skew, $skew)}]
@@ -342,9 +342,9 @@ report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -dig
 report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 3
 
 # Compute-domain skew
-# Each flop on clk counts with its latency midway between the early and the late arrival of the
-# rising edge, so that the 5% derate does not widen the spread. SRAM clock pins may be taken
-# early and are left out, and all_registers leaves out the clock gates.
+# Each sink on clk counts with its latency midway between the early and the late arrival of the
+# rising edge, so that the 5% derate does not widen the spread. The sinks are the flops and the
+# SRAM clock pins. The clock gates pass the clock on and are left out.
 proc latency {pin} {
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
@@ -361,6 +361,7 @@ proc percentile {sorted fraction} {
 set latencies {}
 set groups {}
 set leaves {}
+set sram_latencies {}
 foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
   set cell [get_cells -of_objects $pin]
   if {![string match "sg13g2_*" [get_property $cell ref_name]]} {
@@ -377,6 +378,19 @@ set flops [llength $latencies]
 if {!$flops} {
   fail_session "no flop on clk"
 }
+if {$design eq "thc_top"} {
+  set sram_pins [get_pins -quiet u_sram_*/A_CLK]
+  if {[llength $sram_pins] != 10} {
+    fail_session "[llength $sram_pins] SRAM clock pins found, 10 expected"
+  }
+  foreach pin $sram_pins {
+    set value [latency $pin]
+    lappend sram_latencies [list $value [get_full_name $pin]]
+    dict lappend groups sram $value
+  }
+}
+set flop_latencies [lsort -real -index 0 $latencies]
+lappend latencies {*}$sram_latencies
 if {$design eq "thc_top"} {
   foreach tile $tiles {
     if {![dict exists $groups $tile]} {
@@ -429,14 +443,18 @@ foreach {label picked} [list early [lrange $branches 0 2] late [lreverse [lrange
   }
 }
 
+puts [format "flat_timing: %s %s skew over the flops alone %.3f ns" $corner $mode \
+  [expr {[lindex $flop_latencies end 0] - [lindex $flop_latencies 0 0]}]]
 set latencies [lsort -real -index 0 $latencies]
 lassign [lindex $latencies 0] earliest earliest_pin
 lassign [lindex $latencies end] latest latest_pin
 set values [lmap entry $latencies {lindex $entry 0}]
 set skew [expr {$latest - $earliest}]
 set spread [expr {[percentile $values 0.95] - [percentile $values 0.05]}]
+set sinks [llength $latencies]
 puts [format "flat_timing: %s %s earliest %.3f ns at %s" $corner $mode $earliest $earliest_pin]
 puts [format "flat_timing: %s %s latest %.3f ns at %s" $corner $mode $latest $latest_pin]
-puts [format "flat_timing: %s %s skew %.3f ns, p5 to p95 %.3f ns, over %d flops" $corner $mode $skew $spread $flops]
+puts [format "flat_timing: %s %s skew %.3f ns, p5 to p95 %.3f ns, over %d sinks (%d flops, %d SRAM clock pins)" \
+  $corner $mode $skew $spread $sinks $flops [llength $sram_latencies]]
 
-puts "RESULT $corner $mode $setup_wns $setup_tns $hold_wns $hold_tns $skew $spread $flops"
+puts "RESULT $corner $mode $setup_wns $setup_tns $hold_wns $hold_tns $skew $spread $sinks"

@@ -42,8 +42,9 @@ between the state macros into strip T and the north macro row.
 The skew limit of 0.7 ns covers the whole clk domain, tiles and top together. Each tile
 builds its own tree, and the top balances its sinks against the insertion delay of the tile
 seen at the tile's clk pin, so the tile's port registers and the top's registers next to them
-see nearly the same edge. The SRAM clocks may be taken early, since that helps both the read
-path and the hold at the macro inputs.
+see nearly the same edge. The SRAM clocks are taken early, since that helps both the read path
+and the hold at the macro inputs. The SRAM clock pins are clk sinks like the flops, so this
+puts the skew of the domain over its limit (see below).
 
 The tree builder sees the clock gates and the tile clk pins as plain sinks and does not count
 the delay below them, so whole branches came out up to 0.8 ns apart. We therefore shape the tree
@@ -64,10 +65,14 @@ tile by its pin arrival plus the insertion delay in its Liberty view (about 1.4 
 the slow corner). Every branch that arrives more than 0.2 ns before the latest top register
 gets a buffer in front of it, one round at a time, until none is left.
 
-The skew is measured on the routed layout by the flat timing check, over every clk flop of the
-top and the four tiles together. In run top-flow-20 it was 0.53 ns at the slow corner (0.37 ns
-from the 5th to the 95th percentile) and 0.30 ns at the fast corner, against the limit of
-0.7 ns. Before the ungated registers were hung (top-flow-15) it was 0.81 ns.
+The skew is measured on the routed layout by the flat timing check, over every clk sink of the
+top and the four tiles together: the flops and the ten SRAM clock pins. The clock gates pass
+the clock on and are not counted. In run top-flow-28 it is 1.670 ns at the slow corner and
+0.774 ns at the fast corner, against the limit of 0.7 ns, which is a listed miss. The earliest
+sink is the clock pin of u_sram_ea (2.910 ns at slow) and the latest a state feeder register
+(4.581 ns). Over the flops alone the skew is 0.661 ns at slow (0.392 ns from the 5th to the
+95th percentile of all sinks) and 0.350 ns at fast. Before the ungated registers were hung
+(top-flow-15) the skew over the flops was 0.81 ns.
 
 hclk tree
 ~~~~~~~~~
