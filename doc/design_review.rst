@@ -11,8 +11,9 @@ a reading of the configuration crossing. Case 24 was a fault of releases 1.0 and
 fixed in release 1.2. Case 25 was a fault of releases 1.0 to 1.2 and is fixed in release 1.3.
 
 Every case names the testbench run or flow run that covers it. The testbench runs are workload,
-idle, partial, step320, ahb, edges, gaps, cooling, residue, resets, crossing and late_start, and
-the power check also runs blanked (workload traffic, then the beam blanked until the steady skip
+idle, partial, step320, ahb, edges, gaps, cooling, residue, resets, crossing and late_start,
+run reset_pair also runs alone (its two cases end run resets), and the power check also runs
+blanked (workload traffic, then the beam blanked until the steady skip
 holds). Run cooling runs the tests cold and decay one after the other, which the cases below
 name on their own. Run late_start sends its first traffic after 5 to 12 skipped step starts
 from a compute reset, and resumes traffic after 233 and 487 skipped step starts. The flow runs are the

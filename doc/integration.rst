@@ -185,9 +185,11 @@ hclk may stop while clk runs. The compute domain runs on with its active set, an
 SWEEP catch up once hclk runs again. Step 0 after a compute reset waits for hclk, because the
 fabric side sends its set.
 
-The table below gives the insertion delay of each clock as the median arrival at the block's
-registers, measured from the clock pin on the layout of top-flow-27 with tile-flow-7 by the
-project's flat timing check (release 1.2 run).
+The table below gives the insertion delay of each clock as the median arrival at the top's own
+registers, with the range over all of the block's registers in parentheses, measured from the
+clock pin on the layout of top-flow-28 with tile-flow-7 by the project's flat timing check
+(release 1.3 run). The tiles' medians lie between 4.10 and 4.41 ns at slow and between 1.81
+and 1.98 ns at fast. The SRAM clock pins are taken earlier (2.91 to 3.75 ns at slow).
 The Liberty arcs count from the clock pins and include the block's tree. The chip's tree should
 treat each clock pin as a sink with this delay behind it, to give the chip's registers next to
 the block about the same edge as the block's own.
@@ -199,11 +201,11 @@ the block about the same edge as the block's own.
      - Slow corner
      - Fast corner
    * - clk
-     - 4.21 ns (registers from 4.06 to 4.49 ns)
-     - 1.87 ns (1.80 to 2.00 ns)
+     - 4.13 ns (registers from 3.92 to 4.58 ns)
+     - 1.84 ns (1.73 to 2.08 ns)
    * - hclk
-     - 1.06 ns (0.98 to 1.07 ns)
-     - 0.46 ns (0.42 to 0.47 ns)
+     - 1.08 ns (1.01 to 1.13 ns)
+     - 0.47 ns (0.44 to 0.49 ns)
 
 Resets
 ------
@@ -341,32 +343,31 @@ check on the routed netlists at the typical corner.
      - Of full load
      - Limit
    * - Full load (workload run)
-     - 167.2 mW
+     - 167.4 mW
      - 
      - 
    * - Idle, from reset
      - 18.8 mW
-     - 11.3%
+     - 11.2%
      - 15%
    * - Idle, after traffic (blanked run)
      - 18.8 mW
      - 11.3%
      - 15%
    * - Partial load, settled window
-     - 94.0 mW
+     - 94.1 mW
      - 56.2%
      - 55%
 
 The same check runs full and partial load at the testbench's high-diffusion set (a_R = 900,
 a_S = 700, c = 600, k_R = 30, k_S = 20, shift 17), which spreads heat about thirty times faster
-than the plate. There the full load draws 179.4 mW and partial load 161.7 mW,
-90.1% of it, because the heat of the quarter window reaches the whole grid and the sweep
+than the plate. There the full load draws 179.7 mW and partial load 161.7 mW,
+90.0% of it, because the heat of the quarter window reaches the whole grid and the sweep
 works about as hard as at full load. A coefficient set that spreads heat further than the
 operating point therefore costs partial-load power in the same way.
 
-These are from the release 1.2 run of ``make signoff`` on top-flow-27 with tile-flow-7. The
-SRAMs add 37.9 mW at full load. Idle from reset fell from 19.7 mW in release 1.1, where the
-fault of case 24 kept an energy SRAM reading while the grid was cold.
+These are from the release 1.3 run of ``make signoff`` on top-flow-28 with tile-flow-7. The
+SRAMs add 37.9 mW at full load.
 
 Scan
 ----
@@ -472,10 +473,10 @@ the block's func SDC, against the hand-off netlist with its parasitics under the
 netlist reads the ports as sign-off does (scan_out[20], the one port that both report at slow,
 differs by 0.015 ns). The table gives the difference of the view's slack from the netlist's on
 the database of release 1.1 (top-flow-26), where a positive figure means that the view is
-optimistic. The table was not redone for release 1.2. On top-flow-27 the read-back of the
-release 1.2 run found the largest differences at slow in output hold (ahb_hrdata[2], +1.782 ns),
-input hold (scan_in[21], +0.519 ns) and rst_n (+4.098 ns), and at fast +0.655, +0.185 and
-+1.871 ns. rst_n is bounded by its set_max_delay, as below.
+optimistic. The table was not redone for later releases. On top-flow-28 the read-back of the
+release 1.3 run found the largest differences at slow in output hold (ahb_hrdata[7], +1.882 ns),
+input hold (scan_in[18], +0.507 ns) and rst_n (+3.890 ns), with output setup within 0.089 ns,
+and at fast +0.683, +0.180 and +1.773 ns. rst_n is bounded by its set_max_delay, as below.
 
 .. list-table::
    :header-rows: 1
@@ -512,33 +513,37 @@ margin on input setup, 0.6 ns on input hold and 1.9 ns on output hold when using
 timing read-back of ``make handoff-check`` fails for these differences, and they stand in the
 pending list of the sign-off configuration.
 
-Changes in release 1.2
+Changes in release 1.3
 ----------------------
 
-Release 1.2 fixes a wrong result of releases 1.0 and 1.1 (design review, case 24). After a
-compute reset with the first shot in step 7, 9, 11 or later, or when traffic resumed after an odd
-number of skipped step starts from 233 to 487 (about 0.5 to 1.1 ms of blanked beam), the grid
-was written two nodes out of place until the next compute reset, and shots came out one LSB or
-more off. The workaround given for 1.1 (assert rst_n before shots resume after a long blank,
-and send the first shot within six steps of a compute reset) is no longer needed.
+Release 1.3 fixes a wrong result of releases 1.0 to 1.2 (design review, case 25). When rst_n
+was asserted twice within a few clk cycles and COMMIT was written while it was low the first
+time, step 0 could run the set that the COMMIT had replaced, for one step, and bin that step's
+shots with its shift. Step 0 now runs the set committed last before the fabric side loads its
+answer after the release (interface, "Where requests meet"). When a transfer is open at the
+release, step 0 starts 6 to 7 clk cycles plus 2 to 3 hclk cycles after it, one more round trip
+of the crossing than before.
 
 The ports, registers, timing budgets and outline are unchanged, and the tile is byte for byte
-that of release 1.1. The chip swaps the GDS, netlist, parasitics and timing views of thc_top.
-The LEF abstract keeps the outline, the obstructions and every pin's name, layer and edge, but
-273 of the 281 pins sit at other positions along their edges, and 22 input pins carry other
-antenna gate areas, because the flow places the pins from the netlist. The chip must therefore
-take the new LEF as well and check its routes to the block's pins again.
+that of releases 1.1 and 1.2. The chip swaps the GDS, netlist, parasitics and timing views of
+thc_top, and takes its new LEF too, because the flow places the top's pins from the netlist and
+a new netlist moves them along their edges. Against release 1.2, 133 of the 281 pins sit at
+other positions (19 um apart at the median, 244 um at most), each on its old layer and edge.
+The routes of the chip to the block's pins must therefore be checked again.
+
+Release 1.2 fixed a fault of releases 1.0 and 1.1 (design review, case 24): after a compute
+reset with the first shot in step 7, 9, 11 or later, or when traffic resumed after an odd number
+of skipped step starts from 233 to 487, the grid was written two nodes out of place until the
+next compute reset.
 
 Not run and not signed off
 --------------------------
 
-In the release 1.2 run the tile (tile-flow-7) passes sign-off and the top (top-flow-27) does
-not. The top misses hold at fast by 0.004 ns at two endpoints from input shot_in_data[24], and
-two data pins of u_sram_s3 see up to 21 ps more slew at slow than their limit. The strict
-antenna deck finds six gates over ratio 220 on the merged top. These come from the top's timing
-ECO and are open. Partial-load power misses its bar at both sets of the power check, and the
-Liberty views differ from the flat netlist at the ports as given under Accuracy of the Liberty
-views. The hand-off views come from the release run. The SRAMs are checked for DRC and LVS as
-the kit's black boxes. The power figures rest on the typical corner and on the SRAMs' typical
-model, so they are estimates. ``signoff run --release`` was not run, because these items stand
-open.
+In the release 1.3 run both levels pass sign-off (tile-flow-7 and top-flow-28), and
+``signoff run --release`` passes at both. Four of the project's own checks fail and stand open:
+the skew of the compute domain counted with the SRAM clock pins (1.670 ns at slow against
+0.7 ns, see the clocking notes), one gate over ratio 220 under the strict antenna deck on the
+merged top, partial-load power at both sets of the power check, and the Liberty views' port
+timing as given under Accuracy of the Liberty views. The hand-off views come from the release
+run. The SRAMs are checked for DRC and LVS as the kit's black boxes. The power figures rest on
+the typical corner and on the SRAMs' typical model, so they are estimates.

@@ -79,6 +79,10 @@ Result
      - 6c971af
      - 20 min 48 s
      - pass
+   * - Same, with the mended crossing, run reset_pair and check-reset-pair, at nice 19 beside the release 1.3 run
+     - 7701598
+     - 14 min 41 s
+     - pass
 
 The top's mutants set the time. The first try failed: with the flow run at ``-j2``, ORFS ran
 its steps in parallel, so both ORFS calls now run with ``-j1``.

@@ -37,7 +37,7 @@ thc_top,exceptions,16
 thc_top,hold_slack_ns,0.057916
 thc_top,max_delays_ns,47.272
 thc_top,period_ns,7.272
-thc_top,power_mw,215.379
+thc_top,power_mw,215.939
 thc_top,setup_slack_ns,0.014508
 thc_top,synth_cells,23895
 thc_top,timed_endpoints,23406

@@ -8,7 +8,7 @@ every two cycles at 137.5 MHz. It is built on IHP SG13G2 with ten single-port SR
 
 ![Routed top level with its four tiles and ten SRAMs](runs/img/thc_top_routed.png)
 
-*Routed top, run top-flow-27 (drawn by `flow/picture.py`): the SRAM rows at the north, strip T between them, strip F under the
+*Routed top, run top-flow-28 (drawn by `flow/picture.py`): the SRAM rows at the north, strip T between them, strip F under the
 state row, the four tiles along the south and the shot outputs in the east column.*
 
 The documents are in `doc/`: the specification, the interface, the floorplan, clocking and test,
@@ -20,80 +20,80 @@ Timing figures are from `signoff run` (extracted parasitics, 5% on-chip variatio
 row says otherwise. Power figures are from the project's own check on the routed netlists at
 the typical corner, over the bench's windows, at the operating point of the specification
 (section "Operating point") unless the row names the high-diffusion set. Every figure comes from
-the release 1.2 run: one `make signoff` from a clean checkout of 6c971af (run record "Release
-1.2"), which rebuilt tile-flow-7 byte for byte and built top-flow-27. The mutant counts come
+the release 1.3 run: one `make signoff` from a clean checkout of 7701598 (run record "Release
+1.3"), which rebuilt tile-flow-7 byte for byte and built top-flow-28. The mutant counts come
 from the function checks of that run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Compute clock, tile, slow corner | 137.5 MHz (7.272 ns) | setup slack +0.165 ns | `tile-flow-7` |
-| Compute clock, top, slow corner | 137.5 MHz | setup slack +0.121 ns | `top-flow-27` |
-| Hold, fast corner | 0 ns at least | tile +0.013 ns; top FAIL, -0.004 ns at 2 endpoints (input shot_in_data[24] to u_shot_input.entry_data[96]) | `tile-flow-7`, `top-flow-27` |
-| Flat timing over both levels (own check) | setup and hold met | setup +0.121 ns, hold +0.014 ns | `top-flow-27` with `tile-flow-7` |
-| Skew, compute domain (own check, flat) | 0.7 ns at most | 0.425 ns at slow, 0.199 ns at fast | `top-flow-27` with `tile-flow-7` |
-| Clock-pin slew, typical | 150 ps at most | tile passes; top 101 ps | `tile-flow-7`, `top-flow-27` |
-| Data-pin slew, slow | Liberty limits | tile passes; top FAIL at u_sram_s3 A_DIN[24] and A_DIN[22] (0.616 and 0.600 ns, limit 0.595 ns) | `tile-flow-7`, `top-flow-27` |
+| Compute clock, top, slow corner | 137.5 MHz | setup slack +0.0145 ns | `top-flow-28` |
+| Hold, fast corner | 0 ns at least | tile +0.013 ns, top +0.058 ns | `tile-flow-7`, `top-flow-28` |
+| Flat timing over both levels (own check) | setup and hold met | setup +0.015 ns, hold +0.029 ns | `top-flow-28` with `tile-flow-7` |
+| Skew, compute domain (own check, flat) | 0.7 ns at most | FAIL, listed miss: 1.670 ns at slow and 0.774 ns at fast over every clk sink, the ten SRAM clock pins included (0.661 and 0.350 ns over the flops alone) | `top-flow-28` with `tile-flow-7` |
+| Clock-pin slew, typical | 150 ps at most | tile passes; top 101 ps | `tile-flow-7`, `top-flow-28` |
+| Data-pin slew, slow | Liberty limits, and 0.595 ns at the SRAM inputs | pass at both levels | `tile-flow-7`, `top-flow-28` |
 | Shot rate | one per 2.0 cycles | 2.0 | bench `workload` |
 | Shot latency | 12 cycles at most | 12 | bench, all runs |
 | Sweep length | 300 cycles at most | 286 | bench `workload` |
 | Corrected shots after skipped step starts | as specified | pass, with the first shot in steps 4 to 11 after a compute reset and after 233 and 487 skipped step starts (design review, case 24) | bench `late_start` |
+| Set that step 0 runs after two quick compute resets with a COMMIT between | the set committed last | pass at both parities of the request toggle (design review, case 25) | bench `reset_pair`, and `resets` |
 | Tile utilization | 58% | 59.2% routed | `tile-flow-7` |
-| Outline | 3.5:1, 4,360,000 um2 at most | 3902.4 x 1115.0 um, 3.50:1 | `top-flow-27` |
+| Outline | 3.5:1, 4,360,000 um2 at most | 3902.4 x 1115.0 um, 3.50:1 | `top-flow-28` |
 | Tile outline | 525,000 um2 at most | 880.32 x 589.68 um (519,107 um2) | `tile-flow-7` |
-| Global-route overflow, router violations | 0 | 0 and 0 at both levels | `tile-flow-7`, `top-flow-27` |
-| Flops behind clock gates (own check) | 90% at least | 99.8% of the design, 99.5% at the worst level | `top-flow-27` with `tile-flow-7` |
+| Global-route overflow, router violations | 0 | 0 and 0 at both levels | `tile-flow-7`, `top-flow-28` |
+| Flops behind clock gates (own check) | 90% at least | 99.8% of the design, 99.4% at the worst level | `top-flow-28` with `tile-flow-7` |
 | Static IR drop, tile | 1% | 0.11% | `tile-flow-7` |
-| Static IR drop, top | 2% | 0.16% | `top-flow-27` |
-| DRC, LVS, antennas | clean | DRC, LVS and the kit's antenna deck clean at both levels (the top with the tiles and SRAMs as black boxes); strict antenna deck on the merged top FAIL, six gates over ratio 220 (up to 243.0) | `tile-flow-7`, `top-flow-27` |
-| Mutants caught | 85% at least | top 28 of 30 and 18 of 20 in control logic, tile 30 of 30 and 16 of 20; every survivor is proved to change no output (`make proofs`) | `signoff run` in the release 1.2 run |
-| Idle power (own check) | 15% of full load at most | 11.3% from reset and 11.3% after traffic (18.8 and 18.8 of 167.2 mW) | `top-flow-27` with `tile-flow-7` |
-| Partial-load power (own check) | 55% of full load at most | 56.2% (94.0 mW, settled window), listed miss | `top-flow-27` with `tile-flow-7` |
-| Partial-load power, high-diffusion set (own check) | 55% of full load at most | 90.1% (161.7 of 179.4 mW), listed miss | `top-flow-27` with `tile-flow-7` |
+| Static IR drop, top | 2% | 0.16% | `top-flow-28` |
+| DRC, LVS, antennas | clean | DRC, LVS and the kit's antenna deck clean at both levels (the top with the tiles and SRAMs as black boxes); strict antenna deck on the merged top FAIL, one gate over ratio 220 (460.4), listed miss | `tile-flow-7`, `top-flow-28` |
+| Mutants caught | 85% at least | top 28 of 30 and 18 of 20 in control logic, tile 30 of 30 and 16 of 20; every survivor is proved to change no output (`make proofs`) | `signoff run` in the release 1.3 run |
+| Idle power (own check) | 15% of full load at most | 11.2% from reset and 11.3% after traffic (18.8 and 18.8 of 167.4 mW) | `top-flow-28` with `tile-flow-7` |
+| Partial-load power (own check) | 55% of full load at most | 56.2% (94.1 mW, settled window), listed miss | `top-flow-28` with `tile-flow-7` |
+| Partial-load power, high-diffusion set (own check) | 55% of full load at most | 90.0% (161.7 of 179.7 mW), listed miss | `top-flow-28` with `tile-flow-7` |
 
 ## Status
 
-In the release 1.2 run the tile (`tile-flow-7`) gives SIGNOFF PASS with 28 checks, and the top
-(`top-flow-27`) gives SIGNOFF FAIL: 27 checks pass, DRC and LVS among them, and three fail (the
-lock check reads not applicable in a clean checkout with no lock beside it, and passes in the
-project's checkout). The fault of case 24 is fixed and every testbench run passes, with
-`late_start` among them. The design is not signed off, for these reasons:
+In the release 1.3 run both levels give SIGNOFF PASS: the tile (`tile-flow-7`) with 28 checks
+and the top (`top-flow-28`) with 30, DRC, LVS and the record among them (the lock check reads
+not applicable in a clean checkout with no lock beside it, and passes in the project's
+checkout). The fault of case 25 is fixed, and every testbench run
+passes, with `reset_pair` and `late_start` among them. The top's hold and slew misses of
+release 1.2 are gone, since the timing ECO now judges its result against a hold margin and the
+SRAM input slew (run record "Top-flow-28"). The design is still not signed off, because four
+of the project's own checks fail (flat timing on the skew, the strict antenna deck, power at
+both sets, and the port timing of the hand-off views):
 
-- The top misses hold at fast by 0.004 ns at two endpoints, both from input shot_in_data[24]
-  to u_shot_input.entry_data[96], and two SRAM data pins (u_sram_s3 A_DIN[24] and A_DIN[22])
-  see 0.616 and 0.600 ns of slew at slow against 0.595 ns. We trace both to the timing ECO of
-  the new netlist (run record "Top-flow-27"). Its end test reads hold on the flow's constraints at a
-  margin of 0.02 ns, where it read +0.025 ns, and no slew, and its legalization moved the two
-  buf_2 drivers of those long SRAM nets by about 10 um. The record check fails too, because
-  `runs/signoff.csv` still holds the figures of top-flow-26 (2,858 excepted endpoints against
-  2,868 now).
-- The strict antenna deck finds six gates on the merged top over ratio 220 (up to 243.0), where
-  top-flow-26 had none. The ECO routes every signal net again, and its antenna repair works with
-  the router's own rule, which the strict deck is stricter than.
+- The skew of the compute domain, counted over every clk sink with the ten SRAM clock pins,
+  is 1.670 ns at slow and 0.774 ns at fast against 0.7 ns. The top's tree hangs each SRAM
+  clock pin one stage ahead of its registers, so that the read data leave the macro early.
+  Over the flops alone the skew is 0.661 and 0.350 ns. No new tree has been tried.
+- The strict antenna deck finds one gate on the merged top over ratio 220 (the nor4 _33566_ at
+  460.4). Sign-off's antenna check and the router's pass it. The timing ECO routes every signal
+  net again and repairs antennas by the router's rule only.
 - At the operating point partial-load power is 56.2% of full load against 55%. The heat
   stays in its quarter of the window and 35% of the nodes change per sweep, but the tiles of
   bands 0 and 1 still draw 72% of their full-load power, and the clock trunks, the shot path
   at half rate and the state feeders add the rest. The reference model puts a band skip
   (a quiet band's tile and state reads stopped) at about 54.6% and a skip of quiet columns at
   about 52.9% (`make operating-point`, run record "Partial-load and idle power"). Neither is
-  built yet. Release 1.2 changes only the fault of case 24, and the power work follows in a
+  built yet. Releases 1.2 and 1.3 each change only one fault, and the power work follows in a
   release of its own.
 - At the testbench's high-diffusion set, whose heat spreads about thirty times faster than the
-  plate's, partial-load power is 90.1% of full load against 55%. That set stays in the
+  plate's, partial-load power is 90.0% of full load against 55%. That set stays in the
   power check beside the operating point.
 - The top's Liberty views, timed in a wrapper against the hand-off netlist with its
   parasitics, differ by more than 0.1 ns at some ports. At slow they read output hold up to
-  1.78 ns and input hold up to 0.52 ns optimistic (release 1.2 run), while
+  1.88 ns and input hold up to 0.51 ns optimistic (release 1.3 run), while
   clock-to-output is within 0.1 ns at every port. The views come from OpenSTA's
   write_timing_model, which keeps one delay table per arc and no on-chip variation in its
   constraint tables. The integration notes give the figures, and hold at the chip level needs
   the netlist and its parasitics.
 
-Each stands in `signoff/pending` with its figures and cause. The top's rows (`thc_top:slack`,
-`thc_top:electrical`, `thc_top:record`) were added after the release run, which read the list
-without them, so its verdict is FAIL and not OPEN. The other own checks pass on the release
-layouts (flat timing, clock gating, X after reset, scan shift, TopMetal2, both floorplan
-checks, the proofs, the feed protocol check in the twelve runs, `late_start` alone and the
-operating point's saturation bound).
+Each stands in `signoff/pending` with its figures and cause. The other own checks pass on the
+release layouts (clock gating, X after reset, scan shift, TopMetal2, both floorplan checks, the
+proofs, the feed protocol check in the twelve runs, `late_start` and `reset_pair` alone and the
+operating point's saturation bound). Flat timing meets setup (+0.015 ns) and hold (+0.029 ns)
+and fails only on the skew.
 
 The mutants of the top and the tile that survive the testbench are all proved to change no
 output (`make proofs`, run record "Mutant proofs and new tests"). Most proofs assume the tile
@@ -101,27 +101,42 @@ feed protocol of the specification. The design keeps it in the twelve testbench 
 (`make check-feed-protocol`), and proof `top_protocol` shows it on the whole top by
 k-induction, with the SRAMs as free inputs and scan off (run record "Clock-gate enables and
 decodes after case 24").
-The top meets setup only after a scripted ECO stage on the routed database (`make top-eco`,
+The top meets timing only after a scripted ECO stage on the routed database (`make top-eco`,
 `flow/top/eco.tcl`), which repairs on the extracted parasitics at sign-off's scale, one round
-per session, and buffers a clock leaf whose registers see too much slew. The run records "Top
-closure after top-flow-20" and "Top-flow-27" give the causes and the figures.
+per session, buffers a clock leaf whose registers see too much slew and gives a slow SRAM input
+a stronger driver. Its reroute of every signal net costs about 0.11 ns of setup against its own
+repair, and top-flow-28 keeps 0.0145 ns at sign-off. The run records "Top closure after
+top-flow-20", "Top-flow-27" and "Top-flow-28" give the causes and the figures.
+
+## Release 1.3
+
+Release 1.3 is commit 7701598. It mends the configuration crossing (design review, case 25):
+after two quick compute resets with a COMMIT during the first, step 0 could run the set that
+the COMMIT had replaced. A transfer whose request is already open when rst_n is released is now
+captured but never taken as the answer, and the fabric side answers again with the set
+committed last. Run `reset_pair`, which the run `resets` also ends with, fails on the crossing
+of release 1.2 and passes on the mend. The timing ECO of the top now also reads hold against a
+margin, the Liberty limits and the SRAM input slew, and the flat timing check counts the SRAM
+clock pins in the skew. The tile's RTL and the constraints are those of 1.2.
+
+Its `make signoff` ran once from a clean checkout of 7701598 with `build/` a fresh link and took
+2 hours 56 minutes on this machine (run record "Release 1.3"). The tile came out byte for byte as
+tile-flow-7. The top's LEF keeps its outline, obstructions and every pin's layer and edge, and
+133 of its 281 pins moved along their edges against release 1.2, so chip integration has to
+take the new LEF. The commits after 7701598 add only the run records (the power figure of
+`runs/signoff.csv` among them, written again from the release build), the documents and the
+layout picture.
+
+`signoff run --release` ran on the release 1.3 build after its `make signoff` and gave SIGNOFF
+PASS at both levels (28 checks on the tile, 30 on the top). It judges only sign-off's own
+checks, so the own checks that fail above still stand open, and the design is not signed off.
 
 ## Release 1.2
 
-Release 1.2 is commit 6c971af. It fixes the sweep counter's clock gate (design review, case 24),
-the one RTL change since 1.1, and makes run `late_start` with its boundary cases one of the
-twelve testbench runs, with runs cold and decay merged into run `cooling`. Proof `top_protocol`
-shows the tile feed protocol on the whole top, and proofs `strobe` and `strobe_coef` show that
-every strobe of a tile fires only for the node it serves. The timing ECO stage of the top
-changed so that it closes setup on the new netlist, one round per session (run record
-"Top-flow-27"). The tile's RTL, the constraints and the rest of the flow are those of 1.1.
-
-Its `make signoff` ran once from a clean checkout of 6c971af with `build/` a fresh link and took
-3 hours 14 minutes on this machine (run record "Release 1.2"). The tile came out byte for byte as
-tile-flow-7. The top's LEF abstract keeps the outline, the obstructions and every pin's name, layer and edge, but
-273 of its 281 pins sit at other positions along their edges, because the flow places the pins
-from the netlist. Chip integration has to take the new LEF too. The commits after 6c971af add only the run
-records, the documents, the pending rows of the top's misses and the layout picture.
+Release 1.2 is commit 6c971af. It fixed the sweep counter's clock gate (design review, case 24)
+and made run `late_start` one of the twelve testbench runs. Its top missed hold at fast by
+0.004 ns at one input and the SRAM input slew at two pins, both from its timing ECO (run
+records "Top-flow-27" and "Release 1.2").
 
 ## Release 1.1
 
@@ -130,16 +145,14 @@ operating point of the power figures (run record "Release 1.1"). Both levels gav
 and it held the fault of case 24. Release 1.0 is commit 8c05041, built by a `make signoff` that
 was fast-forwarded twice while it ran (run record "Release 1.0").
 
-`signoff run --release` was not run, because the top's sign-off misses, both partial ratios and
-the Liberty port timing stand open.
-
 ## RTL freeze
 
-The RTL is frozen at commit 384342a ("Sweep counter clock gate opens only for a sweep that
-runs"). That commit is the one RTL change since release 1.1, whose RTL was frozen at ae1e5f4. It
-changes the enable of the sweep counter's clock gate in `rtl/thc_sweep_seq.sv` from
-`step_start | sweep_active` to `run | sweep_active`, because a skipped step start advanced the
-counter and left stale read strobes for the next sweep (design review, case 24). The tile's RTL
+The RTL is frozen at commit 3dc533b ("Configuration crossing: a transfer whose request was open
+when rst_n was released is captured but never taken as the answer"). That commit is the one RTL
+change since release 1.2, whose RTL was frozen at 384342a. In `rtl/thc_cfg_sync.sv` it adds
+three flops (released[2:0]) that rise one after the other from the release of rst_n, and takes
+a capture as the answer only once released[2] is high, because an answer loaded for an earlier
+rst_n could otherwise start step 0 with a replaced set (design review, case 25). The tile's RTL
 is unchanged.
 
 ## Tools
@@ -158,7 +171,8 @@ It runs the `signoff` checks beside the flow: lock, design, bench, mutants and c
 top, and lock, design, bench and coverage on the tile. The mutant proofs run with their bad
 inputs, as do the feed protocol check and the operating point's saturation bound
 (`make operating-point`). Run `late_start` with its boundary cases runs in the bench check and
-again alone with the feed protocol monitor (`make check-late-start`). The flow takes the tile, the main
+again alone with the feed protocol monitor (`make check-late-start`), and so does run
+`reset_pair` (`make check-reset-pair`). The flow takes the tile, the main
 partition, through global placement, where its scan chains are stitched, and legalizes that
 database without the resize and repair of a full placement. The legal database gets the
 placement check (unconstrained endpoints, constraints that match nothing, illegal placement,
@@ -174,8 +188,9 @@ strips and its own six scan chains are judged by `make signoff` only, which stil
 with the routed tile's views.
 
 `.ci/run` calls `make ci` with an empty HOME and needs the tools on PATH and `PDK_ROOT`. On a
-clean checkout of commit 3e03504 it took 12.1 minutes on this machine, with the committed thread
-settings (run record "Landing checks in less time"). The top's mutants set the time.
+clean checkout of commit 7701598 it took 14.7 minutes on this machine at nice 19 beside the
+release 1.3 run, with the committed thread settings (run record "Landing checks in less time").
+The top's mutants set the time.
 
 ## Building
 
@@ -185,10 +200,11 @@ settings (run record "Landing checks in less time"). The top's mutants set the t
 | `make tile-abstract` | tile LEF and Liberty at the slow, fast and typical corners, one session each |
 | `make top-place`, `make top-eco`, `make top-final` | placed, routed and ECO-repaired top with its GDS in `build/thc_top/results/` |
 | `make handoff` | hand-off views in `build/handoff/`: GDS, LEF with antenna data, netlists, SPEF of both levels at slow, fast and typical, Liberty at the slow and fast corners, the constraints of both modes and the power figures, then `make handoff-check` reads each view back |
-| `make signoff` | the tile and its views, then the top's flow, then both sign-off runs and every own check side by side (`SIGNOFF_JOBS`, default 3), with the power check's six simulations first and in a make of their own (`SIGNOFF_POWER_JOBS`, default 6); each part records its outcome in `build/signoff/status/`, the SHA-256 of the results go to `build/signoff/sha256.txt`, and it fails unless every part passes. From a clean checkout it took 3 hours 14 minutes for release 1.2 |
+| `make signoff` | the tile and its views, then the top's flow, then both sign-off runs and every own check side by side (`SIGNOFF_JOBS`, default 3), with the power check's six simulations first and in a make of their own (`SIGNOFF_POWER_JOBS`, default 6); each part records its outcome in `build/signoff/status/`, the SHA-256 of the results go to `build/signoff/sha256.txt`, and it fails unless every part passes. From a clean checkout it took 2 hours 56 minutes for release 1.3 |
 | `make checks check-power check-topmetal2 check-antenna-strict` | the project's own checks, each ending in one CHECK line |
 | `make operating-point` | the operating point's saturation bound and the partial load's sensitivity to its coefficients, from the reference model in RTL runs; with the power check's summary, the partial ratio estimated for each variant and for a band skip |
 | `make check-late-start` | testbench run `late_start`, every case, with the feed protocol monitor (design review, case 24) |
+| `make check-reset-pair` | testbench run `reset_pair`, at both parities of the request toggle, with the feed protocol monitor (design review, case 25) |
 | `make correlation` | endpoint slacks of the routed top with the flow's parasitics against sign-off's capacitance scale |
 | `make checks-bad` | each own check, each proof and each hand-off read-back run on a broken input, where it must fail |
 | `make proofs` | property proofs that settle the surviving mutants, on one or two tiles, on the sequencer with its feeders or on the whole top (SymbiYosys, PDR or k-induction), each ending in one PROOF line |
