@@ -29,9 +29,12 @@ Views
    * - LEF
      - thc_top.lef
      - Abstract of class BLOCK. Obstructions cover Metal1 to TopMetal1 over the whole block,
-       which leaves only TopMetal2 for chip routing over it. Every signal pin carries its antenna
-       gate and diffusion areas, summed over the cells and diodes on its net. The supply
-       pins are on TopMetal1
+       which leaves only TopMetal2 for chip routing over it. Every input pin that the block
+       reads carries the gate area of the cells on its net. An output pin carries the diffusion
+       area of its drivers and diodes only where the block's wiring of its net stays on the
+       pin's layer or below, since a router reads that area as joined on every layer; the
+       other outputs carry none, and the chip's router protects the gates that they drive. The
+       supply pins are on TopMetal1
    * - Liberty
      - thc_top_slow.lib, thc_top_fast.lib
      - Timing model at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C),

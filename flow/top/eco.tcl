@@ -245,7 +245,13 @@ if {[met $block]} {
 }
 
 # Routing checks
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antenna.log
+# The tile's abstract gives an output pin diffusion area only where the tile joins its driver on
+# the pin's layer or below, so the antenna check here counts, at each metal, only the diffusion
+# joined by then, as the strict deck does on the merged layout.
+set antenna_violations [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antenna.log]
+if {$antenna_violations} {
+  utl::error FLW 932 "The ECO's routing left $antenna_violations antenna violations."
+}
 if {![design_is_routed]} {
   utl::error FLW 930 "Nets left unrouted by the ECO."
 }

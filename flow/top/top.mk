@@ -33,8 +33,9 @@ endif
 # Each stage depends on a hash of its inputs' content. The hash file is rewritten only when the
 # hash changes, so a stage is redone after a real change and not after a mere touch. Each make
 # writes its own temporary file, since the sign-off's checks run makes side by side.
-TOP_synth_INPUTS = $(TOP_SOURCES) $(TOP_SDC) $(TOP_CONFIG)
-TOP_floorplan_INPUTS = $(TOP_RESULTS)/1_2_yosys.v $(TOP_SDC) $(TOP_CONFIG) $(TILE_VIEWS)/thc_tile.lef \
+# The synthesized database holds the tile's abstract as read then, so its stage hashes the LEF.
+TOP_synth_INPUTS = $(TOP_SOURCES) $(TOP_SDC) $(TOP_CONFIG) $(TILE_VIEWS)/thc_tile.lef
+TOP_floorplan_INPUTS = $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.odb $(TOP_SDC) $(TOP_CONFIG) $(TILE_VIEWS)/thc_tile.lef \
   $(addprefix $(TOP_HOOKS)/,scan_replace.tcl tracks.tcl fastroute.tcl macros.tcl rows.tcl pdn.tcl)
 TOP_pins_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) $(TOP_HOOKS)/pins.tcl
 TOP_place_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_SDC) $(TOP_CONFIG) $(TOP_ROOT)/flow/layer_rc.tcl $(filter %.lib,$(TILE_VIEW_FILES)) \
@@ -52,6 +53,7 @@ $(TOP_STAMPS)/%.hash: top-force
 	{ echo "$(TOP_$*_INPUTS)" | tr ' ' '\n' | sed 's|.*/||'; cat $(TOP_$*_INPUTS) | sha256sum; } | sha256sum > $$new; \
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$*: inputs changed"; fi
 
+$(TOP_STAMPS)/synth.hash: $(TILE_VIEWS)/thc_tile.lef
 $(TOP_STAMPS)/floorplan.hash: $(TOP_RESULTS)/1_synth.odb $(TILE_VIEWS)/thc_tile.lef
 $(TOP_STAMPS)/pins.hash: $(TOP_RESULTS)/2_floorplan.odb
 $(TOP_STAMPS)/place.hash: $(TOP_RESULTS)/2_floorplan.odb $(TILE_VIEW_FILES)
