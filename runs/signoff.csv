@@ -29,16 +29,16 @@ thc_top,bench_shot_latency_cycles,12
 thc_top,bench_sweep_cycles,286
 thc_top,bench_window_end_ns,109933
 thc_top,bench_window_start_ns,553.1
-thc_top,cell_area_um2,596239
+thc_top,cell_area_um2,596234
 thc_top,core_area_um2,4.31143e+06
 thc_top,die_area_um2,4.35118e+06
 thc_top,excepted_endpoints,2866
 thc_top,exceptions,16
-thc_top,hold_slack_ns,0.057916
+thc_top,hold_slack_ns,0.059304
 thc_top,max_delays_ns,47.272
 thc_top,period_ns,7.272
 thc_top,power_mw,215.939
-thc_top,setup_slack_ns,0.014508
+thc_top,setup_slack_ns,0.080021
 thc_top,synth_cells,23895
 thc_top,timed_endpoints,23406
-thc_top,wire_length_um,2.68001e+06
+thc_top,wire_length_um,2.68029e+06
