@@ -67,11 +67,11 @@ gets a buffer in front of it, one round at a time, until none is left.
 
 The skew is measured on the routed layout by the flat timing check, over every clk sink of the
 top and the four tiles together: the flops and the ten SRAM clock pins. The clock gates pass
-the clock on and are not counted. In run top-flow-28 it is 1.670 ns at the slow corner and
-0.774 ns at the fast corner, against the limit of 0.7 ns, which is a listed miss. The earliest
-sink is the clock pin of u_sram_ea (2.910 ns at slow) and the latest a state feeder register
-(4.581 ns). Over the flops alone the skew is 0.661 ns at slow (0.392 ns from the 5th to the
-95th percentile of all sinks) and 0.350 ns at fast. Before the ungated registers were hung
+the clock on and are not counted. In run top-flow-29 it is 1.654 ns at the slow corner and
+0.763 ns at the fast corner, against the limit of 0.7 ns, which is a listed miss. The earliest
+sink is the clock pin of u_sram_ea (2.913 ns at slow) and the latest a state feeder register
+(4.567 ns). Over the flops alone the skew is 0.650 ns at slow (0.374 ns from the 5th to the
+95th percentile of all sinks) and 0.343 ns at fast. Before the ungated registers were hung
 (top-flow-15) the skew over the flops was 0.81 ns.
 
 hclk tree

@@ -190,9 +190,9 @@ fabric side sends its set.
 
 The table below gives the insertion delay of each clock as the median arrival at the top's own
 registers, with the range over all of the block's registers in parentheses, measured from the
-clock pin on the layout of top-flow-28 with tile-flow-7 by the project's flat timing check
-(release 1.3 run). The tiles' medians lie between 4.10 and 4.41 ns at slow and between 1.81
-and 1.98 ns at fast. The SRAM clock pins are taken earlier (2.91 to 3.75 ns at slow).
+clock pin on the layout of top-flow-29 with tile-flow-7 by the project's flat timing check
+(release 1.4 run). The tiles' medians lie between 4.10 and 4.39 ns at slow and between 1.81
+and 1.97 ns at fast. The SRAM clock pins are taken earlier (2.91 to 3.75 ns at slow).
 The Liberty arcs count from the clock pins and include the block's tree. The chip's tree should
 treat each clock pin as a sink with this delay behind it, to give the chip's registers next to
 the block about the same edge as the block's own.
@@ -204,8 +204,8 @@ the block about the same edge as the block's own.
      - Slow corner
      - Fast corner
    * - clk
-     - 4.13 ns (registers from 3.92 to 4.58 ns)
-     - 1.84 ns (1.73 to 2.08 ns)
+     - 4.13 ns (registers from 3.92 to 4.57 ns)
+     - 1.84 ns (1.73 to 2.07 ns)
    * - hclk
      - 1.08 ns (1.01 to 1.13 ns)
      - 0.47 ns (0.44 to 0.49 ns)

@@ -58,5 +58,20 @@ Results
    * - top-flow-23
      - 0
      - 2 (217.8 and 203.4)
+   * - top-flow-28 (release 1.3)
+     - 1 (460.4, feed_out_dy[18], which a tile output drives)
+     - 1 (202.7, shot_in_data[26])
+   * - top-flow-29 (release 1.4)
+     - 0
+     - 1 (202.7, shot_in_data[26])
 
 The nets at the tile inputs are gone from top-flow-22 on. The check passes on top-flow-23.
+
+The tile outputs
+----------------
+
+The diffusion area on the tile's output pins let the router count a driver that the tile joins
+to its pin only over a higher metal. From top-flow-29 on, a block's output pin carries the
+diffusion area only where the block's wiring of its net stays on the pin's layer or below, and
+the top's timing ECO fails on any antenna violation that its repair leaves. Run record
+"Top-flow-29" gives the cause and the figures.

@@ -8,7 +8,7 @@ every two cycles at 137.5 MHz. It is built on IHP SG13G2 with ten single-port SR
 
 ![Routed top level with its four tiles and ten SRAMs](runs/img/thc_top_routed.png)
 
-*Routed top, run top-flow-28 (drawn by `flow/picture.py`): the SRAM rows at the north, strip T between them, strip F under the
+*Routed top, run top-flow-29 (drawn by `flow/picture.py`): the SRAM rows at the north, strip T between them, strip F under the
 state row, the four tiles along the south and the shot outputs in the east column.*
 
 The documents are in `doc/`: the specification, the interface, the floorplan, clocking and test,
