@@ -516,8 +516,15 @@ margin on input setup, 0.6 ns on input hold and 1.9 ns on output hold when using
 timing read-back of ``make handoff-check`` fails for these differences, and they stand in the
 pending list of the sign-off configuration.
 
-Changes in release 1.3
-----------------------
+Changes in releases 1.4 and 1.3
+-------------------------------
+
+Release 1.4 changes only the layout of thc_top, for the antenna rule: the nets that the tiles'
+outputs drive are protected at every metal, with no gate over ratio 220 under the strict deck.
+The function, ports, registers, timing budgets, outline and pin positions are those of release
+1.3, and the tile is byte for byte the same. The chip swaps the GDS, netlist, parasitics and
+timing views of thc_top, and takes its new LEF, whose output pins now carry diffusion area only
+where the block joins the driver on the pin's layer or below (LEF row under Views).
 
 Release 1.3 fixes a wrong result of releases 1.0 to 1.2 (design review, case 25). When rst_n
 was asserted twice within a few clk cycles and COMMIT was written while it was low the first
@@ -542,11 +549,10 @@ next compute reset.
 Not run and not signed off
 --------------------------
 
-In the release 1.3 run both levels pass sign-off (tile-flow-7 and top-flow-28), and
-``signoff run --release`` passes at both. Four of the project's own checks fail and stand open:
-the skew of the compute domain counted with the SRAM clock pins (1.670 ns at slow against
-0.7 ns, see the clocking notes), one gate over ratio 220 under the strict antenna deck on the
-merged top, partial-load power at both sets of the power check, and the Liberty views' port
-timing as given under Accuracy of the Liberty views. The hand-off views come from the release
+In the release 1.4 run both levels pass sign-off (tile-flow-7 and top-flow-29)@RELEASE@. Three
+of the project's own checks fail and stand open: the skew of the compute domain counted with
+the SRAM clock pins (1.654 ns at slow against 0.7 ns, see the clocking notes), partial-load
+power at both sets of the power check, and the Liberty views' port timing as given under
+Accuracy of the Liberty views. The hand-off views come from the release
 run. The SRAMs are checked for DRC and LVS as the kit's black boxes. The power figures rest on
 the typical corner and on the SRAMs' typical model, so they are estimates.

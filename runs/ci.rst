@@ -83,6 +83,14 @@ Result
      - 7701598
      - 14 min 41 s
      - pass
+   * - Same, with the antenna data of the tile's outputs, at nice 19 beside the run of top-flow-29
+     - d9a27b4
+     - 12 min 36 s
+     - pass
+   * - Same, with top-flow-29's records, at nice 19 beside the release 1.4 run
+     - be833a4
+     - 14 min 36 s
+     - pass
 
 The top's mutants set the time. The first try failed: with the flow run at ``-j2``, ORFS ran
 its steps in parallel, so both ORFS calls now run with ``-j1``.

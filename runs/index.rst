@@ -8,7 +8,7 @@ top first placement, top scan, clock tree and routing, top clock skew trial, top
 re-pipelining, first sign-off runs of both levels, flow against sign-off timing, antennas across the tile
 edges, top closure after top-flow-20 (with the timing ECO of top-flow-26), partial-load power
 (with the operating point), CI, release 1.0, mutant proofs and new tests, release 1.1, run late_start on release 1.1 and on the fix,
-clock-gate enables and decodes after case 24, top-flow-27, release 1.2, top-flow-28, release 1.3. ``signoff.csv`` holds the figures that
+clock-gate enables and decodes after case 24, top-flow-27, release 1.2, top-flow-28, release 1.3, top-flow-29, release 1.4. ``signoff.csv`` holds the figures that
 ``signoff run --record`` wrote for the layouts in the last rows.
 
 .. list-table::
@@ -248,3 +248,12 @@ clock-gate enables and decodes after case 24, top-flow-27, release 1.2, top-flow
      - 0
      - 0
      - 596,239
+   * - top-flow-29
+     - thc_top
+     - GDS, sign-off (make signoff, clean checkout, release 1.4; timing ECO in one round, antenna data of the tile's outputs)
+     - +0.080
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 596,234
