@@ -369,7 +369,7 @@ than the plate. There the full load draws 179.7 mW and partial load 161.7 mW,
 works about as hard as at full load. A coefficient set that spreads heat further than the
 operating point therefore costs partial-load power in the same way.
 
-These are from the release 1.3 run of ``make signoff`` on top-flow-28 with tile-flow-7. The
+These are from the release 1.4 run of ``make signoff`` on top-flow-29 with tile-flow-7. The
 SRAMs add 37.9 mW at full load.
 
 Scan
@@ -476,10 +476,10 @@ the block's func SDC, against the hand-off netlist with its parasitics under the
 netlist reads the ports as sign-off does (scan_out[20], the one port that both report at slow,
 differs by 0.015 ns). The table gives the difference of the view's slack from the netlist's on
 the database of release 1.1 (top-flow-26), where a positive figure means that the view is
-optimistic. The table was not redone for later releases. On top-flow-28 the read-back of the
-release 1.3 run found the largest differences at slow in output hold (ahb_hrdata[7], +1.882 ns),
-input hold (scan_in[18], +0.507 ns) and rst_n (+3.890 ns), with output setup within 0.089 ns,
-and at fast +0.683, +0.180 and +1.773 ns. rst_n is bounded by its set_max_delay, as below.
+optimistic. The table was not redone for later releases. On top-flow-29 the read-back of the
+release 1.4 run found the largest differences at slow in output hold (ahb_hrdata[7], +1.915 ns),
+input hold (scan_in[18], +0.507 ns) and rst_n (+3.887 ns), with output setup within 0.089 ns,
+and at fast +0.694, +0.180 and +1.772 ns. rst_n is bounded by its set_max_delay, as below.
 
 .. list-table::
    :header-rows: 1
@@ -512,7 +512,7 @@ clock network drives them.
 The views are therefore fit for floorplanning and setup at the chip level, where clock-to-output
 is within 0.1 ns, but not for hold or for input timing at sign-off. The chip team should time the
 block's ports flat from the hand-off netlist and its parasitics, or keep at least 0.5 ns of
-margin on input setup, 0.6 ns on input hold and 1.9 ns on output hold when using the views. The port
+margin on input setup, 0.6 ns on input hold and 2.0 ns on output hold when using the views. The port
 timing read-back of ``make handoff-check`` fails for these differences, and they stand in the
 pending list of the sign-off configuration.
 
@@ -549,7 +549,8 @@ next compute reset.
 Not run and not signed off
 --------------------------
 
-In the release 1.4 run both levels pass sign-off (tile-flow-7 and top-flow-29)@RELEASE@. Three
+In the release 1.4 run both levels pass sign-off (tile-flow-7 and top-flow-29), and
+``signoff run --release`` passes at both. Three
 of the project's own checks fail and stand open: the skew of the compute domain counted with
 the SRAM clock pins (1.654 ns at slow against 0.7 ns, see the clocking notes), partial-load
 power at both sets of the power check, and the Liberty views' port timing as given under

@@ -42,19 +42,19 @@ from the function checks of that run.
 | Outline | 3.5:1, 4,360,000 um2 at most | 3902.4 x 1115.0 um, 3.50:1 | `top-flow-29` |
 | Tile outline | 525,000 um2 at most | 880.32 x 589.68 um (519,107 um2) | `tile-flow-7` |
 | Global-route overflow, router violations | 0 | 0 and 0 at both levels | `tile-flow-7`, `top-flow-29` |
-| Flops behind clock gates (own check) | 90% at least | 99.8% of the design, 99.4% at the worst level | `top-flow-28` with `tile-flow-7` |
+| Flops behind clock gates (own check) | 90% at least | 99.8% of the design, 99.4% at the worst level | `top-flow-29` with `tile-flow-7` |
 | Static IR drop, tile | 1% | 0.11% | `tile-flow-7` |
-| Static IR drop, top | 2% | 0.16% | `top-flow-28` |
+| Static IR drop, top | 2% | 0.16% | `top-flow-29` |
 | DRC, LVS, antennas | clean | DRC, LVS and the kit's antenna deck clean at both levels (the top with the tiles and SRAMs as black boxes); strict antenna deck on the merged top: no gate over ratio 220, one gate at 202.7 stands (its two markers) | `tile-flow-7`, `top-flow-29` |
-| Mutants caught | 85% at least | top 28 of 30 and 18 of 20 in control logic, tile 30 of 30 and 16 of 20; every survivor is proved to change no output (`make proofs`) | `signoff run` in the release 1.3 run |
-| Idle power (own check) | 15% of full load at most | 11.2% from reset and 11.3% after traffic (18.8 and 18.8 of 167.4 mW) | `top-flow-28` with `tile-flow-7` |
-| Partial-load power (own check) | 55% of full load at most | 56.2% (94.1 mW, settled window), listed miss | `top-flow-28` with `tile-flow-7` |
-| Partial-load power, high-diffusion set (own check) | 55% of full load at most | 90.0% (161.7 of 179.7 mW), listed miss | `top-flow-28` with `tile-flow-7` |
+| Mutants caught | 85% at least | top 28 of 30 and 18 of 20 in control logic, tile 30 of 30 and 16 of 20; every survivor is proved to change no output (`make proofs`) | `signoff run` in the release 1.4 run |
+| Idle power (own check) | 15% of full load at most | 11.2% from reset and 11.3% after traffic (18.8 and 18.8 of 167.4 mW) | `top-flow-29` with `tile-flow-7` |
+| Partial-load power (own check) | 55% of full load at most | 56.2% (94.1 mW, settled window), listed miss | `top-flow-29` with `tile-flow-7` |
+| Partial-load power, high-diffusion set (own check) | 55% of full load at most | 90.0% (161.7 of 179.7 mW), listed miss | `top-flow-29` with `tile-flow-7` |
 
 ## Status
 
-In the release 1.4 run both levels give SIGNOFF PASS: the tile (`tile-flow-7`) with @TILECHECKS@ checks
-and the top (`top-flow-29`) with @TOPCHECKS@, DRC, LVS and the record among them (the lock check reads
+In the release 1.4 run both levels give SIGNOFF PASS: the tile (`tile-flow-7`) with 28 checks
+and the top (`top-flow-29`) with 30, DRC, LVS and the record among them (the lock check reads
 not applicable in a clean checkout with no lock beside it, and passes in the project's
 checkout). Every testbench run passes, with `reset_pair` and `late_start` among them. The
 strict antenna deck finds no gate over ratio 220 on the merged top: the tile's abstract gives
@@ -68,7 +68,7 @@ and the port timing of the hand-off views):
   is 1.654 ns at slow and 0.763 ns at fast against 0.7 ns. The top's tree hangs each SRAM
   clock pin one stage ahead of its registers, so that the read data leave the macro early.
   Over the flops alone the skew is 0.650 and 0.343 ns. No new tree has been tried.
-- At the operating point partial-load power is @PARTIAL@ of full load against 55%. The heat
+- At the operating point partial-load power is 56.2% of full load against 55%. The heat
   stays in its quarter of the window and 35% of the nodes change per sweep, but the tiles of
   bands 0 and 1 still draw 72% of their full-load power, and the clock trunks, the shot path
   at half rate and the state feeders add the rest. The reference model puts a band skip
@@ -77,11 +77,11 @@ and the port timing of the hand-off views):
   built yet. Releases 1.2 to 1.4 each change only one fault, and the power work follows in a
   release of its own.
 - At the testbench's high-diffusion set, whose heat spreads about thirty times faster than the
-  plate's, partial-load power is @HD@ of full load against 55%. That set stays in the
+  plate's, partial-load power is 90.0% of full load against 55%. That set stays in the
   power check beside the operating point.
 - The top's Liberty views, timed in a wrapper against the hand-off netlist with its
   parasitics, differ by more than 0.1 ns at some ports. At slow they read output hold up to
-  @OUTHOLD@ ns and input hold up to @INHOLD@ ns optimistic (release 1.4 run), while
+  1.92 ns and input hold up to 0.51 ns optimistic (release 1.4 run), while
   clock-to-output is within 0.1 ns at every port. The views come from OpenSTA's
   write_timing_model, which keeps one delay table per arc and no on-chip variation in its
   constraint tables. The integration notes give the figures, and hold at the chip level needs
@@ -121,12 +121,16 @@ synthesis stage hashes the tile's LEF. The RTL, the constraints and the tile's l
 of 1.3 (run record "Top-flow-29").
 
 Its `make signoff` ran once from a clean checkout of b63e589 with `build/` a fresh link and took
-@TIME@ on this machine (run record "Release 1.4"). The tile came out byte for byte as
-tile-flow-7. The top's pins are those of release 1.3, each in the same place; its LEF differs in
-the antenna data of the output pins. The commits after b63e589 add only the run records, the
-documents and the layout picture.
+2 hours 40 minutes on this machine (run record "Release 1.4"). The tile came out byte for byte as
+tile-flow-7. The top's pins are those of release 1.3, each in the same place; its LEF differs
+only in the diffusion areas of 75 output and 12 input pins, which it no longer gives. The
+commits after b63e589 add only the run records, the documents, the figures of the pending list
+and the layout picture.
 
-`signoff run --release` @RELEASE@
+`signoff run --release` ran on the release 1.4 build beside its `make signoff` (the tile from
+14:26, the top from 15:00, once each level's sign-off had ended) and gave SIGNOFF PASS at both
+levels (28 checks on the tile, 30 on the top). It judges only sign-off's own checks, so the own
+checks that fail above still stand open, and the design is not signed off.
 
 Release 1.3 is commit 7701598, with the mend of the configuration crossing (design review,
 case 25) and the timing ECO's checks of hold, the Liberty limits and the SRAM input slew (run
@@ -201,7 +205,7 @@ The top's mutants set the time.
 | `make tile-abstract` | tile LEF and Liberty at the slow, fast and typical corners, one session each |
 | `make top-place`, `make top-eco`, `make top-final` | placed, routed and ECO-repaired top with its GDS in `build/thc_top/results/` |
 | `make handoff` | hand-off views in `build/handoff/`: GDS, LEF with antenna data, netlists, SPEF of both levels at slow, fast and typical, Liberty at the slow and fast corners, the constraints of both modes and the power figures, then `make handoff-check` reads each view back |
-| `make signoff` | the tile and its views, then the top's flow, then both sign-off runs and every own check side by side (`SIGNOFF_JOBS`, default 3), with the power check's six simulations first and in a make of their own (`SIGNOFF_POWER_JOBS`, default 6); each part records its outcome in `build/signoff/status/`, the SHA-256 of the results go to `build/signoff/sha256.txt`, and it fails unless every part passes. From a clean checkout it took 2 hours 56 minutes for release 1.3 |
+| `make signoff` | the tile and its views, then the top's flow, then both sign-off runs and every own check side by side (`SIGNOFF_JOBS`, default 3), with the power check's six simulations first and in a make of their own (`SIGNOFF_POWER_JOBS`, default 6); each part records its outcome in `build/signoff/status/`, the SHA-256 of the results go to `build/signoff/sha256.txt`, and it fails unless every part passes. From a clean checkout it took 2 hours 40 minutes for release 1.4 |
 | `make checks check-power check-topmetal2 check-antenna-strict` | the project's own checks, each ending in one CHECK line |
 | `make operating-point` | the operating point's saturation bound and the partial load's sensitivity to its coefficients, from the reference model in RTL runs; with the power check's summary, the partial ratio estimated for each variant and for a band skip |
 | `make check-late-start` | testbench run `late_start`, every case, with the feed protocol monitor (design review, case 24) |
