@@ -1,9 +1,10 @@
 # Antenna diodes at the tiles
-# The tile's abstract carries no antenna areas, so the router cannot see the gates behind its
-# input pins, nor the diffusion behind its outputs. An sg13g2_antennanp goes next to every tile
-# input that a top cell drives and next to every gate that a tile output drives. Halo wires run
-# straight across the 30 um channels between tiles, and tie cells drive through diffusion, so
-# neither gets one.
+# The tile's abstract gives an input pin the gate area behind it, and an output pin its driver's
+# diffusion area only where the tile joins the two on the pin's layer or below
+# (flow/antenna_lef.tcl). Ahead of the router's own repair, an sg13g2_antennanp goes next to
+# every tile input that a top cell drives and next to every gate that a tile output drives. Halo
+# wires run straight across the 30 um channels between tiles, and tie cells drive through
+# diffusion, so neither gets one.
 set block [ord::get_db_block]
 set ::tile_diodes 0
 
