@@ -91,6 +91,10 @@ Result
      - be833a4
      - 14 min 36 s
      - pass
+   * - Same, with the release 1.4 records, at normal priority beside a rerun of the top from global routing
+     - daefddc
+     - 8 min 59 s
+     - pass
 
 The top's mutants set the time. The first try failed: with the flow run at ``-j2``, ORFS ran
 its steps in parallel, so both ORFS calls now run with ``-j1``.

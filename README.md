@@ -124,8 +124,9 @@ Its `make signoff` ran once from a clean checkout of b63e589 with `build/` a fre
 2 hours 40 minutes on this machine (run record "Release 1.4"). The tile came out byte for byte as
 tile-flow-7. The top's pins are those of release 1.3, each in the same place; its LEF differs
 only in the diffusion areas of 75 output and 12 input pins, which it no longer gives. The
-commits after b63e589 add only the run records, the documents, the figures of the pending list
-and the layout picture.
+commits after b63e589 add only the run records, the documents, the figures of the pending list,
+the layout picture and a corrected comment in `flow/top/antenna_diodes.tcl`, which reruns the
+top from global routing.
 
 `signoff run --release` ran on the release 1.4 build beside its `make signoff` (the tile from
 14:26, the top from 15:00, once each level's sign-off had ended) and gave SIGNOFF PASS at both
