@@ -95,6 +95,10 @@ Result
      - daefddc
      - 8 min 59 s
      - pass
+   * - Same, with the corrected comment of the diode hook
+     - 9e2c947
+     - 8 min 56 s
+     - pass
 
 The top's mutants set the time. The first try failed: with the flow run at ``-j2``, ORFS ran
 its steps in parallel, so both ORFS calls now run with ``-j1``.

@@ -62,6 +62,11 @@ The tile came out byte for byte as tile-flow-7: its ``6_final.odb`` has the SHA-
 release 1.1 to 1.3 records (a5ab11ad...). The top's final database came out identical to the
 development run of top-flow-29 (6_final.odb 0cf2b298...).
 
+A later commit corrects a comment in ``flow/top/antenna_diodes.tcl``, the hook of the global
+routing stage, so the top's flow reruns from there. On the development build of top-flow-29
+that rerun wrote a routed database with the SHA-256 of the release's (bfcbe48c...), so the ECO
+and final stages were not redone.
+
 The top's pins are those of release 1.3: all 281 have the same layer and rectangle in the final
 databases of both releases. The hand-off LEF differs from release 1.3's only in 87 ANTENNADIFFAREA statements that are
 gone. Its read-back counts 149 input pins, 130 of them with a gate area as before (the 19 unread

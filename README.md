@@ -126,7 +126,8 @@ tile-flow-7. The top's pins are those of release 1.3, each in the same place; it
 only in the diffusion areas of 75 output and 12 input pins, which it no longer gives. The
 commits after b63e589 add only the run records, the documents, the figures of the pending list,
 the layout picture and a corrected comment in `flow/top/antenna_diodes.tcl`, which reruns the
-top from global routing.
+top from global routing. On the development build that rerun gave a routed database identical to
+the release's (SHA-256 bfcbe48c...), so the stages after it were not redone.
 
 `signoff run --release` ran on the release 1.4 build beside its `make signoff` (the tile from
 14:26, the top from 15:00, once each level's sign-off had ended) and gave SIGNOFF PASS at both
