@@ -215,11 +215,11 @@ Byte offsets on ahb_haddr[7:0], one word per register (ahb_haddr[1:0] are ignore
      - RO
      - see below
      - 0
-     - Compute status, at most 3 clk plus 6 hclk cycles old. After hresetn, STATUS and SWEEP
-       read 0 until the first status word arrives, which can be older than this bound by up to
-       the length of the reset plus 3 hclk and 3 clk cycles. While rst_n is low and until the
-       first status word after its release, STEP_COUNT, GRID_COLD and SWEEP may read their
-       values from before the reset. That word arrives 8 clk plus 2 to 3 hclk cycles after the
+     - Compute status, at most 3 clk plus 6 hclk cycles old. After hresetn, RUNNING, GRID_COLD,
+       STEP_COUNT and SWEEP read 0 until the first status word arrives, which can be older than
+       this bound by up to the length of the reset plus 3 hclk and 3 clk cycles. While rst_n is
+       low and until the first status word after its release, STEP_COUNT, GRID_COLD and SWEEP
+       may read their values from before the reset. That word arrives 8 clk plus 2 to 3 hclk cycles after the
        synchronized release. RUNNING is forced to 0 from at most 2 hclk cycles after rst_n
        falls until 1 to 2 hclk cycles after step 0's set has arrived, and otherwise comes from
        the status words like the other fields
